@@ -1,0 +1,121 @@
+================================
+Helmond-OFE: design review table
+================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the specification (or the reason for
+none) and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A textured tile moved by (5, 0). The search finds u0 = 5 and It is 0
+       after warping, but an update that counts Ix u0 again gives u = 1.
+     - serious
+     - The data term acts on the increment (mean - u0). The back holds its
+       vector bank from pass 1 to the end of sweep 4.
+     - Bench run ``translate``: integer and sub-pixel translations against
+       the model and against the true motion within the case's tolerance.
+   * - DR-2
+     - Last tile of a row with the output held back 1,200 cycles. The next
+       row start loads three stripes into the pixel ring while pass 1 of that
+       tile still reads it.
+     - serious
+     - A load never writes a ring slot or current-pixel half that an earlier
+       pass 1 still reads, and ``s_axis_tready`` stays low until it ends.
+     - Bench run ``stall`` (two rows, ``m_axis_tready`` low for 1,200 cycles
+       near the end of row 1, output equal to the unstalled result) and the
+       slot-ownership assertion in the tile control.
+   * - DR-3
+     - First frame at the coarsest level. No seed is present in the first
+       tile of a row, so a block scores no candidate.
+     - serious
+     - The previous-frame seed is the zero vector when those vectors are
+       absent.
+     - Bench run ``core_reset`` (case noseed after a core reset, against the
+       model). The four-state run is part of the full sign-off pass.
+   * - DR-4
+     - Block (0, 0) with its seed clamped at the window edge. Pass 1 samples
+       column -1, which lies in the ring slot being loaded.
+     - serious
+     - Pass 1 clamps every sample coordinate to the window, and the model
+       does the same.
+     - Bench run ``gaps``: case corner, motion (-31, -15), under two
+       ``s_axis_tvalid`` gap patterns, both equal to the model.
+   * - DR-5
+     - A synchronous reset with a clock gate closed. The packer's valid flag
+       never sees the reset.
+     - serious
+     - Every clock gate is open while its domain's reset is asserted. State
+       machines, counters and valid flags run on ungated clocks.
+     - The four-state Icarus run and gate simulation from all ones, in the
+       full sign-off pass.
+   * - DR-6
+     - A register read with ``rst_n`` pulsed just after the core raised its
+       acknowledge. The host reads 0, or the access repeats.
+     - serious
+     - The handshake's core side resets from ``reg_rst_n``, its read-data
+       register has no reset, a taken access completes, and new requests
+       wait while the core is in reset.
+     - Bench run ``registers``: reads and writes with ``rst_n`` pulses of 1
+       to 20 cycles placed 0 to 2 ``reg_clk`` periods after the request.
+   * - DR-7
+     - The schedule counted 8 current signatures a cycle into one
+       single-port macro and took a row start at the input rate.
+     - minor
+     - Schedule restated: load 580, row start about 560 more, period
+       max(load + search, back).
+     - Bench run ``workload`` (``FIGURE tile_cycles``).
+   * - DR-8
+     - ``test_mode`` had no function, so it was an unread input.
+     - minor
+     - ``test_mode`` bypasses the reset synchronizers and holds
+       ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low.
+     - Bench run ``test_mode``. The logic and timing checks on the netlist
+       are part of the full sign-off pass.
+   * - DR-9
+     - Alpha^2 written as 0 over a flat area gives w = 1/0. An 8-bit It and a
+       linear w cannot hold their ranges.
+     - minor
+     - Alpha^2 is at least 1. It has 9 bits and w is a small float in the
+       gradient word.
+     - Bench run ``edge`` (ALPHA2 written 0, an edge between 230 and 30).
+   * - DR-10
+     - Scaling the SS Liberty by 1.05 for aging also lengthens early paths,
+       so hold at SS reads better than it is.
+     - minor
+     - Aging is a late-only SDC derate at SS. The grade only caps
+       transitions.
+     - The grade's own check. The derate items of the sign-off timing run.
+   * - DR-11
+     - The census and the tile control do not fit their first estimates, and
+       the adder trees may need buffers.
+     - minor
+     - Census 6,000 and tile control 4,500 cells in the plan.
+     - Per-unit cell counts of every synthesis, in the run records.
+   * - DR-12
+     - A clock pin on M4 starts the root net below M5.
+     - minor
+     - ``clk`` and ``reg_clk`` are placed on M6.
+     - The floorplan check in CI (pin layers). The clock-layer report is
+       part of the full sign-off pass.
+   * - DR-13
+     - The size limit of 100,000 cells lets synthesis hold up to 150,000.
+     - not taken
+     - None. The cell count is an estimate, steered by LANES and counted
+       per unit.
+     - Per-unit cell counts of every synthesis, in the run records.

@@ -1,0 +1,193 @@
+==========================================
+Helmond-OFE optical-flow engine: interface
+==========================================
+
+.. sectnum::
+
+Ports
+=====
+
+The engine has an AXI4-Stream input of 128 bits, an AXI4-Stream output of 64
+bits, a register port on its own clock and the scan ports. The following
+table lists the ports.
+
+==================  ===  =====  =======  ======================================================
+Port                Dir  Width  Clock    Use
+==================  ===  =====  =======  ======================================================
+``clk``             in   1               core clock
+``rst_n``           in   1               core reset, active low, asynchronous
+``s_axis_tdata``    in   128    clk      16 pixels or 4 vectors a beat
+``s_axis_tuser``    in   3      clk      beat type
+``s_axis_tvalid``   in   1      clk
+``s_axis_tlast``    in   1      clk      the tile's last beat
+``s_axis_tready``   out  1      clk
+``m_axis_tdata``    out  64     clk      (u, v) of two pixels
+``m_axis_tvalid``   out  1      clk
+``m_axis_tlast``    out  1      clk      beat 511 of a tile
+``m_axis_tready``   in   1      clk
+``reg_clk``         in   1               register port clock
+``reg_rst_n``       in   1               register port reset, active low, asynchronous
+``reg_req``         in   1      reg_clk  four-phase request
+``reg_we``          in   1      reg_clk  1 for a write
+``reg_addr``        in   12     reg_clk  byte address
+``reg_wdata``       in   32     reg_clk
+``reg_ack``         out  1      reg_clk  four-phase acknowledge
+``reg_rdata``       out  32     reg_clk  valid while ``reg_ack`` is high after a read
+``scan_en``         in   1               scan shift enable, 0 in mode func
+``test_mode``       in   1               test mode, 0 in mode func
+``scan_in``         in   8               chains 0 to 6 on clk, chain 7 on reg_clk
+``scan_out``        out  8
+==================  ===  =====  =======  ======================================================
+
+Input stream
+============
+
+A transfer takes place in a cycle where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. A tile is a fixed sequence of beats, whose
+length is set by the header's row-start bit. The following table gives the
+sequence in order.
+
+====  ===========  ============================  ======================================================
+Type  Name         Beats                         Contents
+====  ===========  ============================  ======================================================
+0     header       1                             tile position, level and flags
+1     current      120                           40 rows of 48 pixels, the tile with its census apron
+2     reference    216, or 648 at a row start    72 rows of 48 pixels for each stripe
+3     coarse       4                             16 coarse block vectors
+4     previous     16                            64 previous-frame block vectors
+====  ===========  ============================  ======================================================
+
+A tile is 357 beats, or 789 at a row start. ``s_axis_tlast`` is high on its
+last beat.
+
+The header beat holds the following fields. All other bits are reserved and
+ignored.
+
+======  ==============  ===========================================================
+Bits    Field           Meaning
+======  ==============  ===========================================================
+7:0     tile_x          tile column tx, which selects the ring slots
+15:8    tile_y          tile row ty
+17:16   level           pyramid level, 0 finest
+18      row_start       1 for the first tile of a tile row: three stripes follow
+19      coarse_present  1 when the coarse vectors are valid
+20      prev_present    1 when the previous-frame vectors are valid
+======  ==============  ===========================================================
+
+Only tile_x, row_start, coarse_present and prev_present change the result.
+The whole header is readable in the HEADER register.
+
+A pixel beat carries 16 pixels, pixel j in bits 8 j + 7 to 8 j, leftmost
+first. Each row takes three beats, and beat k of a row carries columns
+16 k - 8 to 16 k + 7 relative to the tile or stripe. Current beats carry
+tile rows -4 to 35 in order. Reference beats carry window rows -4 to 67 of
+a stripe in order. At a row start the three stripes follow in window order
+(left, centre, right), and otherwise the one stripe is the right stripe of
+the new window.
+
+A vector beat carries four vector words, word i in bits 32 i + 31 to 32 i,
+with u in the low half. Coarse beat n holds coarse blocks 4 n to 4 n + 3 in
+raster order over the tile's 4x4 coarse blocks. Previous beat n holds blocks
+4 n to 4 n + 3 in raster order over the 8x8 blocks (block index 8 by + bx).
+Vector beats are sent whether or not the header marks them valid.
+
+Malformed input
+---------------
+
+The engine counts beats and takes each by its position, so a malformed tile
+never desynchronises it. Where ``s_axis_tuser`` differs from the type of the
+position, STATUS.type_error is set. Where ``s_axis_tlast`` is high on any
+beat but the last, or low on the last, STATUS.last_error is set. In both
+cases the beat is used as the position says and the tile completes.
+
+Flow control
+------------
+
+After a header has been taken, ``s_axis_tready`` stays low until the tile
+may load (the interlocks of the block plan, section Tile schedule), and it
+drops during the load when the census unit falls behind. It is low while the
+core is in reset and in test mode. The input may pause at any beat
+(``s_axis_tvalid`` low) without changing the result.
+
+Output stream
+=============
+
+Each tile gives 512 beats in raster order. Beat k carries pixels 2 k (bits
+31:0) and 2 k + 1 (bits 63:32), where pixel p of the tile is (p mod 32,
+p div 32). Each pixel is a vector word: u in its low 16 bits and v in its
+high 16 bits, signed with four fraction bits. ``m_axis_tlast`` is high on
+beat 511. Tiles leave in the order they came in.
+
+Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata`` hold until the beat
+is taken. ``m_axis_tready`` may stay low for any time. While the output
+waits, the engine goes on loading and searching until an interlock stops it,
+and the input then stalls.
+
+Register port
+=============
+
+An access is a four-phase handshake on ``reg_clk``. The host sets
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The
+engine performs the access in the core domain and raises ``reg_ack``, with
+``reg_rdata`` valid for a read. The host then lowers ``reg_req`` and the
+engine lowers ``reg_ack``. The host must hold ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable while ``reg_req`` is high, and must not raise
+``reg_req`` again until ``reg_ack`` is low. ``reg_rdata`` holds from the
+rise of ``reg_ack`` until the next access is acknowledged.
+
+The following table gives the register map. Addresses are byte addresses.
+An address not listed reads 0 and ignores writes. Every access is
+acknowledged.
+
+=======  =========  ======  ==============  =========================================================
+Address  Name       Access  Reset           Fields
+=======  =========  ======  ==============  =========================================================
+0x000    ID         RO      0x0FE1_000L     bits 7:0 LANES, bits 31:8 0x0FE100
+0x004    LAMBDA     RW      0x0000_0002     bits 3:0 lambda
+0x008    ALPHA2     RW      0x0000_0040     bits 15:0 alpha^2. A write of 0 stores 1
+0x00C    STATUS     mixed   0x0000_0000     bit 0 type_error (W1C), bit 1 last_error (W1C),
+                                            bit 8 front busy, bit 9 back busy, bit 10 output busy (RO)
+0x010    TILES      RO      0x0000_0000     bits 15:0 tiles fully output since reset, wrapping
+0x014    HEADER     RO      0x0000_0000     bits 20:0 of the last header taken
+=======  =========  ======  ==============  =========================================================
+
+Bits not listed read 0 and ignore writes. A search latches LAMBDA when it
+starts, and pass 1 latches ALPHA2 when it starts, so a write during a tile
+takes effect from the next search or pass 1 to start.
+
+Concurrent events
+=================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource.
+
+=================================================  ===============================================================
+Case                                               Outcome
+=================================================  ===============================================================
+LAMBDA written in the cycle a search starts        the search uses the old value
+ALPHA2 written in the cycle pass 1 starts          pass 1 uses the old value
+STATUS bit cleared in the cycle its error occurs   the bit stays set
+TILES read in the cycle a tile completes           the read returns the count before the increment
+Register write during a running tile               taken at once, used from the next search or pass 1
+Back-to-back requests                              each completes in order, after the host has seen ``reg_ack``
+                                                   low. A request raised while ``reg_ack`` is high is not
+                                                   seen until ``reg_ack`` falls
+Request while the core is in reset                 waits with no acknowledge until the core reset ends, then
+                                                   completes
+Core reset after the core has taken an access      the access completes: a read returns the data read then,
+                                                   a write has been made and is then cleared by the reset
+Port reset during an access                        ``reg_ack`` falls, the access ends. A write already taken
+                                                   stays made. A request still high when the reset ends is
+                                                   taken as a new access
+First access after either reset ends               taken and completed normally
+Load against a pass 1 still reading its window     ``s_axis_tready`` stays low until that pass 1 has ended
+Pass 1 read against a census write to one macro    the write goes first and the read is repeated, with no
+                                                   effect on the result
+Search against a busy vector bank                  the search waits
+Sweep 2 against the packer still reading flow B    sweep 2 waits
+Output held back                                   the engine runs until an interlock stops it, then the input
+                                                   stalls. The result is unchanged
+Core reset in mid-tile                             tiles in flight are dropped. The next tile must be a row
+                                                   start
+Beat in the first cycle after the core reset ends  ``s_axis_tready`` is low. It rises within 4 cycles
+=================================================  ===============================================================
