@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------
+// ofe_sync.sv  two-stage level synchronizer
+// ---------------------------------------------------------------
+
+module ofe_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
