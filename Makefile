@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------
+# Makefile  build, test and sign-off targets of ofe
+# ---------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/ofe.toml
+
+export TMPDIR ?= /tmp
+
+.PHONY: all help grade grade-check cases cases-check model-test lint \
+        bench function early ci signoff
+
+all: place
+
+help:
+	@echo "grade        graded Liberty copies in build/grade"
+	@echo "cases        regenerate tests/cases from the model"
+	@echo "bench        signoff run --only lock,design,bench,mutants"
+	@echo "synth        synthesis (build/flow)"
+	@echo "place        floorplan and placement (build/flow)"
+	@echo "early        signoff run --early on the placed database"
+	@echo "ci           the CI test command"
+
+# ===============================================================
+# Grade
+# ===============================================================
+GRADE_DIR   := build/grade
+GRADE_STAMP := $(GRADE_DIR)/.stamp
+
+$(GRADE_STAMP): flow/grade.py
+	$(PYTHON) flow/grade.py --out $(GRADE_DIR) --jobs 4
+	$(PYTHON) tests/check_grade.py --grade $(GRADE_DIR) --jobs 4
+	@touch $@
+
+grade: $(GRADE_STAMP)
+
+grade-check: $(GRADE_STAMP)
+	$(PYTHON) tests/check_grade.py --grade $(GRADE_DIR) --jobs 4
+
+# ===============================================================
+# Model and cases
+# ===============================================================
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+lint:
+	sh tests/lint.sh
+
+# ===============================================================
+# Function
+# ===============================================================
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+# ===============================================================
+# Flow
+# ===============================================================
+include flow/flow.mk
+
+$(FLOW_STAMPS)/synth.sha: $(GRADE_STAMP)
+
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# ===============================================================
+# Continuous integration
+# ===============================================================
+ci:
+	bash tests/ci.sh

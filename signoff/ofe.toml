@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------
+# ofe.toml  sign-off configuration of the ofe block
+# ---------------------------------------------------------------
+
+include = "signoff/ofe.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/1_2_yosys.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ===============================================================
+# Macros
+# ===============================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ===============================================================
+# Modes
+# ===============================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ofe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ofe_shift.sdc"]
+
+# ===============================================================
+# Port budgets outside the locked entries
+# ===============================================================
+# Scan ports run at the 10 ns shift clock. The tester's budget is 40% of
+# the period each way.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# ===============================================================
+# Crossings
+# ===============================================================
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "test mode takes each reset straight from its pin, and the tester holds it steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each into a two-stage ofe_sync in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.core_ack"]
+reason = "four-phase request and acknowledge levels of the register port, each into a two-stage ofe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_we", "reg_addr", "reg_wdata", "u_reg_port.read_hold"]
+reason = "held under the four-phase handshake: the core takes them only under the synchronized request, and reg_clk takes the read data only under the synchronized acknowledge"
