@@ -352,8 +352,8 @@ module ofe #(
   logic       left_clear;
   logic       left_we;
   logic [2:0] left_row;
-  logic [7:0] left_u;
-  logic [7:0] left_v;
+  logic [6:0] left_u;
+  logic [6:0] left_v;
 
   ofe_seed u_seed (
     .clk               (clk),
