@@ -39,6 +39,15 @@ Port                Dir  Width  Clock    Use
 ``scan_out``        out  8
 ==================  ===  =====  =======  ======================================================
 
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized inside the block by two
+stages. ``rst_n`` must be held low for at least 3 ``clk`` periods, and
+``reg_rst_n`` for at least 3 ``reg_clk`` periods, because ``reg_rst_n`` is
+synchronized into both clocks. A shorter pulse can reach one domain and not
+the other. The clocks must run during reset.
+
 Input stream
 ============
 

@@ -202,9 +202,9 @@ The following table gives the steady-state budget at LANES = 5.
 =========  ===================  ============================================  ======
 Stage      Phase                Work                                          Cycles
 =========  ===================  ============================================  ======
-front      load and census      357 beats, 1,024 current signatures at 4 a
+front      load and census      357 beats, 1,024 current signatures at 4 a    660
                                 cycle, 2,048 reference signatures at 8 a
-                                cycle                                         580
+                                cycle
 front      search               64 blocks at 15 cycles                        990
 back       pass 1               warp, gradients and sweep 1, 2 pixels a       560
                                 cycle
@@ -212,17 +212,34 @@ back       sweeps 2 to 4        4 pixels a cycle                              80
 back       output               512 beats, under the next tile's pass 1       0
 =========  ===================  ============================================  ======
 
-The tile period is max(load + search, back), about 1,570 cycles at LANES = 5,
-1,830 at 4 and 1,480 at 6. A row start adds two stripes at the census rate
-(about 560 cycles) plus any wait for the previous tile's pass 1, so one such
-tile alone exceeds 2,048 cycles while the average over a row stays under it.
+The census line buffer shifts 8 pixels a cycle, so a 40-pixel reference row
+takes 5 cycles, of which 4 produce signatures, and a current row takes 8
+cycles, the rate of the single-port current census. A stripe takes 360
+cycles. A row start adds two stripes (720 cycles) plus any wait for the
+previous tile's pass 1, so one such tile alone can exceed 2,048 cycles
+while the average over a row stays under it.
 
-A block search takes ceil(25 / LANES) cycles a seed. The loop from a block's
-winner register to the first score of the next block's neighbour seed is 8
-cycles: seed address, two SRAM read cycles, the window register and three
-scoring stages. Seeds 1 and 2 of the next block are scored while the loop
-runs, so a block takes max(3 ceil(25 / LANES), 8 + ceil(25 / LANES) + 1)
-cycles, 15 at LANES = 5 and 21 at LANES = 4, within 32 at any setting.
+Each cost lane scores one column of a seed's 5x5 grid, one grid row a
+cycle, so a seed takes 5 cycles with five lanes. With LANES = 4 the grid is
+scored in two column passes (10 cycles a seed), and LANES = 6 builds the
+same five lanes as LANES = 5, because a sixth lane would not shorten a
+seed. The loop from a block's winner register to the first score of the
+next block's neighbour seed is 8 cycles: seed address, two SRAM read
+cycles, the window register and three scoring stages. Seeds 1 and 2 of the
+next block are scored while the loop runs. The following table gives the
+resulting figures.
+
+======  =====  =================  ================  ================
+LANES   Lanes  Cycles per block   Search of a tile  Tile period
+======  =====  =================  ================  ================
+4       4      30                 1,942             about 2,600
+5       5      15                 982               about 1,650
+6       5      15                 982               about 1,650
+======  =====  =================  ================  ================
+
+A block finishes within 32 cycles at every setting, but only LANES = 5 and 6
+meet the throughput of 2,048 cycles a tile, so the block is built with
+LANES = 5.
 
 Three interlocks keep the stages apart.
 

@@ -879,8 +879,16 @@ module ofe_refine (
   logic [16:0][127:0] line;
   logic [127:0] field_rdata;
 
-  assign line_shift = sweep_active && sweep_cycle >= 9'd1 && sweep_cycle <= 9'd265;
   assign field_rdata = sweep_from_b ? fb_rdata : fa_rdata;
+
+  // The line shifts in sweep cycles 1 to 265, decided a cycle ahead.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_shift <= 1'b0;
+    end else begin
+      line_shift <= sweep_active && sweep_cycle <= 9'd264;
+    end
+  end
 
   // Tile edges of the word that enters the lanes, registered a cycle ahead
   always_ff @(posedge clk) begin
@@ -976,19 +984,54 @@ module ofe_refine (
   // Memory ports
   // ==========================================================================
 
+  // Sweep reads, gradient reads and writes run over 256 words each, from
+  // sweep cycles 0, LaneStart - 1 and WriteStart, with their enables set a
+  // cycle ahead.
   logic       sweep_read;
   logic       sweep_write;
   logic       gradient_read;
   logic [7:0] read_word;
   logic [7:0] write_word;
+  logic [7:0] gradient_word;
   logic [7:0] pass1_word;
   logic [7:0] result_word;
+  logic       sweep_begin;
 
-  assign sweep_read = sweep_active && sweep_cycle <= 9'd255;
-  assign sweep_write = sweep_active && sweep_cycle >= 9'(WriteStart) && sweep_cycle <= 9'(WriteStart + 255);
-  assign gradient_read = sweep_active && sweep_cycle >= 9'(LaneStart - 1) && sweep_cycle <= 9'(LaneStart + 254);
+  assign sweep_begin = (sweep_wait && !out_busy) || (sweep_active && sweep_cycle == 9'(SweepCycles - 1) && sweeps_left != 2'd0);
   assign read_word = sweep_cycle[7:0];
-  assign write_word = 8'(sweep_cycle - 9'(WriteStart));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_read <= 1'b0;
+      sweep_write <= 1'b0;
+      gradient_read <= 1'b0;
+      write_word <= '0;
+      gradient_word <= '0;
+    end else begin
+      if (sweep_begin) begin
+        sweep_read <= 1'b1;
+      end else if (sweep_read && read_word == 8'd255) begin
+        sweep_read <= 1'b0;
+      end
+      if (sweep_active && sweep_cycle == 9'(LaneStart - 2)) begin
+        gradient_read <= 1'b1;
+      end else if (gradient_read && gradient_word == 8'd255) begin
+        gradient_read <= 1'b0;
+      end
+      if (sweep_active && sweep_cycle == 9'(WriteStart - 1)) begin
+        sweep_write <= 1'b1;
+      end else if (sweep_write && write_word == 8'd255) begin
+        sweep_write <= 1'b0;
+      end
+      if (gradient_read) begin
+        gradient_word <= gradient_word + 8'd1;
+      end
+      if (sweep_write) begin
+        write_word <= write_word + 8'd1;
+      end
+    end
+  end
+
   assign pass1_word = {gradient_count[7:5], gradient_count[1:0], gradient_count[4:2]};
   assign result_word = {result_count[7:5], result_count[1:0], result_count[4:2]};
 
@@ -1004,7 +1047,7 @@ module ofe_refine (
 
   assign gr_ce = (pass1_active && gradient_valid) || gradient_read;
   assign gr_we = pass1_active && gradient_valid;
-  assign gr_addr = pass1_active ? pass1_word : 8'(sweep_cycle - 9'(LaneStart - 1));
+  assign gr_addr = pass1_active ? pass1_word : gradient_word;
   assign gr_wdata = gradient_rows;
 
 endmodule
