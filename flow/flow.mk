@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------
+# flow.mk  synthesis, floorplan and placement of ofe in ORFS
+# ---------------------------------------------------------------
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD   ?= build/flow
+FLOW_CORES   ?= 8
+FLOW_RESULTS  = $(FLOW_BUILD)/results
+FLOW_REPORTS  = $(FLOW_BUILD)/reports
+FLOW_STAMPS   = $(FLOW_BUILD)/stamps
+FLOW_HOME    ?= /opt/orfs/flow
+
+export OFE_RTL       ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+export OFE_FUNC_SDC  ?= $(FLOW_ROOT)/constraints/ofe_func.sdc
+export OFE_GRADE_DIR ?= $(FLOW_ROOT)/build/grade
+export LANES         ?= 5
+
+# The platform resets DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin and would survive the scan swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Routability-driven global placement costs about five minutes at full
+# size, and a run that only needs placed timing may turn it off.
+FLOW_GPL_ROUTABILITY ?= 1
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+              WORK_HOME=$(abspath $(FLOW_BUILD)) \
+              RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+              REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
+              LOG_DIR=$(abspath $(FLOW_BUILD)/logs) \
+              OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+              NUM_CORES=$(FLOW_CORES) \
+              DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+              GPL_ROUTABILITY_DRIVEN=$(FLOW_GPL_ROUTABILITY)
+
+FLOW_OPENROAD = openroad -no_splash -threads $(FLOW_CORES) -exit
+
+# ===============================================================
+# Stage inputs
+# ===============================================================
+# A stage is redone when the hash of its inputs changes, not when a
+# file is merely touched. Each stamp also covers the stage before. The
+# graded Liberty is globbed by the shell, since it may be built by
+# this same make run.
+FLOW_SYNTH_INPUTS = $(OFE_RTL) $(OFE_FUNC_SDC) \
+                    $(OFE_GRADE_DIR)/*_SS_*.lib $(OFE_GRADE_DIR)/fakeram_*.lib \
+                    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk
+
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha \
+                        $(addprefix $(FLOW_ROOT)/flow/,outline.tcl pins.tcl scan_swap.tcl \
+                          macros.tcl pdn.tcl pdn_post.tcl checks.tcl columns.tcl)
+
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha \
+                    $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl \
+                      detail_place_post.tcl checks.tcl)
+
+define flow-stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_STAMPS)/synth.sha: flow-force
+	@test -n "$(OFE_RTL)" || { echo "flow: no RTL found"; exit 1; }
+	@ls $(OFE_GRADE_DIR)/*_SS_*.lib > /dev/null || { echo "flow: no graded Liberty in $(OFE_GRADE_DIR)"; exit 1; }
+	$(call flow-stamp,$(FLOW_SYNTH_INPUTS),LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/floorplan.sha: flow-force | $(FLOW_RESULTS)/1_synth.odb
+	$(call flow-stamp,$(FLOW_FLOORPLAN_INPUTS),)
+
+$(FLOW_STAMPS)/place.sha: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
+	$(call flow-stamp,$(FLOW_PLACE_INPUTS),ROUTABILITY=$(FLOW_GPL_ROUTABILITY))
+
+# ===============================================================
+# Stages
+# ===============================================================
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_OPENROAD) -python $(FLOW_ROOT)/flow/cells_by_unit.py $(abspath $@) $(abspath $(FLOW_REPORTS))/cells_by_unit.txt
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(FLOW_ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: synth floorplan global-place place floorplan-check flow-clean
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# ===============================================================
+# Checks
+# ===============================================================
+FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+floorplan-check: $(FLOW_CHECK_DB)
+	$(FLOW_OPENROAD) -python $(FLOW_ROOT)/tests/check_floorplan.py \
+	  --odb $(abspath $(FLOW_CHECK_DB)) --synth-odb $(abspath $(FLOW_RESULTS))/1_synth.odb \
+	  --config $(FLOW_ROOT)/flow/config.mk
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,362 @@
+# ---------------------------------------------------------------
+# check_floorplan.py  placed design against floorplan and scan targets
+# ---------------------------------------------------------------
+import argparse
+import math
+import os
+import re
+import sys
+
+import odb
+
+ASPECT = 1.3
+UTILIZATION = 0.52
+KEEP_OUT_UM = 2.0
+CP_CHANNEL_UM = 10.0
+SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
+STRAP_LAYERS = {"M1", "M2", "M5", "M6", "M8", "M9"}
+
+# Macro columns from west to east: wrapper, column, orientation, end
+COLUMNS = [
+    ("u_flow_a",       1, "MY", "north"),
+    ("u_flow_b",       1, "MY", "south"),
+    ("u_grad",         2, "R0", "north"),
+    ("u_ref_pixels_0", 2, "R0", "south"),
+    ("u_ref_pixels_1", 3, "MY", "north"),
+    ("u_cur_census",   3, "MY", "south"),
+    ("u_ref_census_0", 4, "R0", "north"),
+    ("u_ref_census_1", 4, "R0", "south"),
+    ("u_ref_census_2", 5, "MY", "north"),
+    ("u_ref_census_3", 5, "MY", "south"),
+    ("u_ref_census_4", 6, "R0", "north"),
+    ("u_ref_census_5", 6, "R0", "south"),
+]
+
+REGISTER_PORT = ["reg_clk", "reg_rst_n", "reg_req", "reg_we", "reg_addr", "reg_wdata",
+                 "reg_ack", "reg_rdata"]
+SCAN_PORTS = ["scan_en", "test_mode", "scan_in", "scan_out"]
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<40}{detail}")
+        if not ok:
+            self.failures += 1
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return db, chip.getBlock()
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def bus(block, name):
+    single = block.findBTerm(name)
+    if single is not None:
+        return [name]
+    bits = []
+    for port in block.getBTerms():
+        match = re.fullmatch(re.escape(name) + r"\[(\d+)\]", port.getName())
+        if match:
+            bits.append((int(match.group(1)), port.getName()))
+    if not bits:
+        raise RuntimeError(f"port {name} not found")
+    return [port for _, port in sorted(bits)]
+
+
+def std_area(block, dbu):
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "BLOCK":
+            area += master.getWidth() * master.getHeight()
+    return area / dbu / dbu
+
+
+def find_macro(block, wrapper):
+    pattern = re.compile(re.escape(wrapper) + r"(/|\\?\.)u_macro")
+    found = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "BLOCK" and pattern.fullmatch(inst.getName())]
+    if len(found) != 1:
+        raise RuntimeError(f"macro of {wrapper} matched {len(found)} instances")
+    return found[0]
+
+
+def pin_side(inst):
+    # The side of the macro on which its signal pins lie
+    box = inst.getBBox()
+    centre = (box.xMin() + box.xMax()) / 2
+    sides = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getBBox()
+        sides.add("west" if (pin.xMin() + pin.xMax()) / 2 < centre else "east")
+    return sides
+
+
+def port_box(block, name):
+    port = block.findBTerm(name)
+    pins = port.getBPins() if port is not None else []
+    if len(pins) != 1 or pins[0].getPlacementStatus() == "NONE":
+        return None, None
+    boxes = list(pins[0].getBoxes())
+    return boxes[0], boxes[0].getTechLayer().getName()
+
+
+def trace_to_port(iterm, port_name):
+    # Follow buffers and inverter pairs back from a pin to a port
+    inverted = False
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(port.getName() == port_name for port in net.getBTerms()):
+            return not inverted
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        cell = drivers[0].getInst()
+        name = cell.getMaster().getName()
+        if name.startswith("INV"):
+            inverted = not inverted
+        elif not name.startswith(("BUF", "HB")):
+            return False
+        inputs = [term for term in cell.getITerms() if term.isInputSignal()]
+        net = inputs[0].getNet()
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--synth-odb", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+
+    check = Checker()
+    settings = read_settings(args.config)
+    _, block = load(args.odb)
+    _, synth = load(args.synth_odb)
+    dbu = block.getDbUnitsPerMicron()
+    um = lambda value: value / dbu
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    row = block.getRows()[0].getSite()
+    site_width, row_height = row.getWidth(), row.getHeight()
+    # North macros sit on the common grid of rows and M4 tracks
+    m4_pitch = block.getTech().findLayer("M4").getPitch()
+    y_grid = row_height * m4_pitch // math.gcd(row_height, m4_pitch)
+
+    # ===============================================================
+    # Outline and utilization
+    # ===============================================================
+    core_width, core_height = um(core.dx()), um(core.dy())
+    check.item("core aspect 1.3:1", abs(core_width / core_height - ASPECT) < 0.01,
+               f"{core_width:.3f} x {core_height:.3f} um, {core_width / core_height:.4f}")
+    insets = [um(core.xMin() - die.xMin()), um(core.yMin() - die.yMin()),
+              um(die.xMax() - core.xMax()), um(die.yMax() - core.yMax())]
+    check.item("core inset about 2 um", all(1.5 <= inset <= 2.5 for inset in insets),
+               " ".join(f"{inset:.3f}" for inset in insets))
+
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
+    macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                     for inst in macros)
+    start = (std_area(synth, synth.getDbUnitsPerMicron()) + macro_area) / (core_width * core_height)
+    check.item("starting utilization 52%", abs(start - UTILIZATION) < 0.005, f"{100 * start:.2f}%")
+    placed = (std_area(block, dbu) + macro_area) / (core_width * core_height)
+    print(f"info  {'placed utilization':<40}{100 * placed:.2f}%")
+
+    # ===============================================================
+    # Macros
+    # ===============================================================
+    check.item("13 macros", len(macros) == 13, f"{len(macros)}")
+    origins = {}
+    for wrapper, column, orient, end in COLUMNS:
+        inst = find_macro(block, wrapper)
+        box = inst.getBBox()
+        origins.setdefault(column, set()).add(box.xMin())
+        facing = {"R0": {"west"}, "MY": {"east"}}[orient]
+        at_end = (box.yMin() == core.yMin() if end == "south"
+                  else 0 <= core.yMax() - box.yMax() < y_grid)
+        check.item(f"{wrapper} C{column} {orient} {end}",
+                   inst.getOrient() == orient and pin_side(inst) == facing and at_end and inst.isFixed(),
+                   f"{inst.getOrient()} at ({um(box.xMin()):.3f}, {um(box.yMin()):.3f})")
+
+    cp = find_macro(block, "u_cur_pixels")
+    cp_box = cp.getBBox()
+    lefts = {column: min(xs) for column, xs in origins.items()}
+    widths = um(macros[0].getMaster().getWidth())
+    c1_right = um(lefts[1]) + widths
+    check.item("cur pixels MY, north of band A",
+               cp.getOrient() == "MY" and pin_side(cp) == {"east"} and cp.isFixed()
+               and 0 <= core.yMax() - cp_box.yMax() < y_grid
+               and um(cp_box.xMin()) - c1_right >= CP_CHANNEL_UM and cp_box.xMax() <= lefts[2],
+               f"{um(cp_box.xMin()) - c1_right:.3f} um from C1")
+
+    check.item("one origin per column", all(len(xs) == 1 for xs in origins.values()), "")
+    check.item("C1 and C6 on the core edges",
+               lefts[1] == core.xMin() and 0 <= core.xMax() - lefts[6] - macros[0].getMaster().getWidth() < site_width,
+               "")
+    width = macros[0].getMaster().getWidth()
+    check.item("C3 against C2, C5 against C4",
+               0 <= lefts[3] - lefts[2] - width < site_width and 0 <= lefts[5] - lefts[4] - width < site_width, "")
+    bands = [um(lefts[2] - lefts[1] - width), um(lefts[4] - lefts[3] - width), um(lefts[6] - lefts[5] - width)]
+    check.item("bands A, B, C of equal width", max(bands) - min(bands) < 0.5,
+               " ".join(f"{band:.3f}" for band in bands))
+
+    on_grid = all((inst.getBBox().xMin() - core.xMin()) % site_width == 0
+                  and (inst.getBBox().yMin() - core.yMin()) % row_height == 0 for inst in macros)
+    check.item("macros on the placement grid", on_grid, "")
+
+    # ===============================================================
+    # Keep-outs and channel blockages
+    # ===============================================================
+    # Rows carry the keep-out at every stage. Cells are judged once they
+    # are legalized, because global placement lets them overlap macros.
+    keep_out = round(KEEP_OUT_UM * dbu)
+    near = lambda box, area, margin: (box.xMin() < area.xMax() + margin and area.xMin() - margin < box.xMax()
+                                      and box.yMin() < area.yMax() + margin and area.yMin() - margin < box.yMax())
+    rows_in = [row.getName() for row in block.getRows()
+               if any(near(row.getBBox(), macro.getBBox(), keep_out) for macro in macros)]
+    check.item(f"rows {KEEP_OUT_UM} um clear of macros", not rows_in,
+               f"{len(rows_in)} rows inside" + (f", e.g. {rows_in[0]}" if rows_in else ""))
+
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType() != "BLOCK"]
+    legal = all((inst.getBBox().xMin() - core.xMin()) % site_width == 0
+                and (inst.getBBox().yMin() - core.yMin()) % row_height == 0 for inst in cells)
+    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    south_top = max(inst.getBBox().yMax() for inst in macros if inst.getBBox().yMin() == core.yMin())
+    north_bottom = min(inst.getBBox().yMin() for inst in macros if inst.getBBox().yMin() > south_top)
+    channel_middle = (south_top + north_bottom) / 2
+    corridor = len(soft) == 4 and all(
+        south_top <= blockage.getBBox().yMin() < channel_middle < blockage.getBBox().yMax() <= north_bottom
+        for blockage in soft)
+    check.item("trunk corridor in each macro channel", corridor, f"{len(soft)} soft blockages")
+    if legal:
+        intruders = [inst.getName() for inst in cells
+                     if any(near(inst.getBBox(), macro.getBBox(), keep_out) for macro in macros)]
+        check.item(f"cells {KEEP_OUT_UM} um clear of macros", not intruders,
+                   f"{len(intruders)} cells inside" + (f", e.g. {intruders[0]}" if intruders else ""))
+        logic_in_channel = [inst.getName() for inst in cells
+                            if not inst.getMaster().getName().startswith(("BUF", "INV", "HB", "TAP"))
+                            and any(near(inst.getBBox(), blockage.getBBox(), 0) for blockage in soft)]
+        check.item("only buffers in the channels", not logic_in_channel,
+                   f"{len(logic_in_channel)} other cells"
+                   + (f", e.g. {logic_in_channel[0]}" if logic_in_channel else ""))
+    else:
+        print(f"info  {'cells not legalized':<40}keep-out and channel contents judged after detailed placement")
+
+    # ===============================================================
+    # Pins
+    # ===============================================================
+    south = (bus(block, "m_axis_tdata") + ["m_axis_tvalid", "m_axis_tready", "m_axis_tlast"]
+             + bus(block, "s_axis_tdata") + ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast"]
+             + bus(block, "s_axis_tuser"))
+    boxes = {name: port_box(block, name) for name in south}
+    on_edge = all(box is not None and box.yMin() == die.yMin() and layer in ("M5", "M7")
+                  for box, layer in boxes.values())
+    check.item("stream pins on south edge, M5/M7", on_edge, f"{len(south)} pins")
+    xs = [boxes[name][0].xMin() if boxes[name][0] is not None else -1 for name in south]
+    check.item("stream pin order west to east", xs == sorted(xs) and len(set(xs)) == len(xs), "")
+    outputs = south[:67]
+    inputs = south[67:]
+    band_a = (lefts[1] + width, lefts[2])
+    band_b = (lefts[3] + width, lefts[4])
+    check.item("output group under band A",
+               all(band_a[0] <= boxes[name][0].xMin() <= band_a[1] for name in outputs if boxes[name][0]), "")
+    check.item("input group under band B",
+               all(band_b[0] <= boxes[name][0].xMin() <= band_b[1] for name in inputs if boxes[name][0]), "")
+
+    register = [pin for name in REGISTER_PORT for pin in bus(block, name)]
+    scan = [pin for name in SCAN_PORTS for pin in bus(block, name)]
+    west = {name: port_box(block, name) for name in register + scan + ["clk", "rst_n"]}
+    on_edge = all(box is not None and box.xMin() == die.xMin() and layer in ("M4", "M6")
+                  for box, layer in west.values())
+    check.item("register and scan pins on west edge", on_edge, f"{len(west)} pins")
+    check.item("clk and reg_clk on M6", west["clk"][1] == "M6" and west["reg_clk"][1] == "M6", "")
+    middle = (die.yMin() + die.yMax()) / 2
+    centre = lambda name: (west[name][0].yMin() + west[name][0].yMax()) / 2 if west[name][0] else 0
+    clock_pair = [centre("clk"), centre("rst_n")]
+    check.item("clk and rst_n at mid-height", all(abs(y - middle) < 2 * dbu for y in clock_pair),
+               f"{um(clock_pair[0]):.3f}, {um(clock_pair[1]):.3f} um")
+    check.item("register port above, scan below",
+               all(centre(name) > max(clock_pair) for name in register)
+               and all(centre(name) < min(clock_pair) for name in scan), "")
+    unplaced = [port.getName() for port in block.getBTerms()
+                if port.getSigType() not in ("POWER", "GROUND") and port_box(block, port.getName())[0] is None]
+    check.item("every signal port placed", not unplaced, ", ".join(unplaced[:5]))
+
+    # ===============================================================
+    # Routing layers and grid
+    # ===============================================================
+    check.item("signal layers M2 to M7",
+               settings.get("MIN_ROUTING_LAYER") == SIGNAL_LAYERS[0]
+               and settings.get("MAX_ROUTING_LAYER") == SIGNAL_LAYERS[-1],
+               f"{settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        layers = set()
+        for wire in net.getSWires() if net is not None else []:
+            for shape in wire.getWires():
+                if not shape.isVia() and max(shape.getDX(), shape.getDY()) > 5 * dbu:
+                    layers.add(shape.getTechLayer().getName())
+        pin_layers = {box.getTechLayer().getName()
+                      for port in (net.getBTerms() if net is not None else [])
+                      for pin in port.getBPins() for box in pin.getBoxes()}
+        check.item(f"{net_name} straps and pins", layers == STRAP_LAYERS and pin_layers == {"M9"},
+                   f"straps {' '.join(sorted(layers))}, pins {' '.join(sorted(pin_layers))}")
+
+    # ===============================================================
+    # Scan
+    # ===============================================================
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(("DFF", "SDF"))]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    check.item("every flop a scan flop", flops and not plain,
+               f"{len(flops)} flops, {len(plain)} without scan" + (f", e.g. {plain[0]}" if plain else ""))
+    loose = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+             and not trace_to_port(inst.findITerm("SE"), "scan_en")]
+    check.item("scan enables from scan_en", not loose,
+               f"{len(loose)} not" + (f", e.g. {loose[0]}" if loose else ""))
+    floating = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+                and inst.findITerm("SI").getNet() is None]
+    check.item("scan inputs driven", not floating, f"{len(floating)} floating")
+    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    loose = [inst.getName() for inst in gates if not trace_to_port(inst.findITerm("SE"), "scan_en")]
+    check.item("clock gate test enables from scan_en", gates and not loose,
+               f"{len(gates)} gates, {len(loose)} not")
+
+    slvt = sum(1 for inst in block.getInsts() if inst.getMaster().getName().endswith("_SL"))
+    print(f"info  {'SLVT share':<40}{100 * slvt / len(block.getInsts()):.1f}% of {len(block.getInsts())} instances")
+
+    print(f"{'FAILED' if check.failures else 'PASSED'}: {check.failures} failures")
+    return 1 if check.failures else 0
+
+
+# OpenROAD's Python shell drops the status of sys.exit, so the process
+# ends through os._exit.
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"FAIL  check could not run: {error}")
+        status = 2
+    sys.stdout.flush()
+    os._exit(status)
