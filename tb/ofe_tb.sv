@@ -17,6 +17,7 @@ module ofe_tb;
   localparam int  STALL_LIMIT    = 12000;
   localparam real REG_PERIOD_NS  = 5.0;
   localparam int  TILE_BEATS_OUT = 512;
+  localparam int  TILE_CYCLES    = 2048;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_LAMBDA = 12'h004;
@@ -536,6 +537,9 @@ module ofe_tb;
     end
     per_tile = real'(tile_done[case_tiles - 1] - tile_done[0]) / real'(case_tiles - 1);
     $display("FIGURE tile_cycles %0.1f", per_tile);
+    if (per_tile > real'(TILE_CYCLES)) begin
+      fail($sformatf("tiles complete every %0.1f cycles on average, more than %0d", per_tile, TILE_CYCLES));
+    end
     check_idle(case_tiles, "workload");
   endtask
 
@@ -1004,6 +1008,29 @@ module ofe_tb;
         fail($sformatf("trial %0d: LAMBDA reads %h after a core reset", trial, rdata));
       end
     end
+
+    // core reset after the acknowledge, request held through it
+    reg_write(ADDR_LAMBDA, 32'h7);
+    @(negedge reg_clk);
+    reg_raise(1'b0, ADDR_LAMBDA, 32'h0);
+    reg_wait_ack(1'b1, "rise of read before core reset");
+    core_reset_assert();
+    wait_clk(4);
+    core_reset_release();
+    wait_clk(12);
+    reg_finish(rdata);
+    if (rdata !== 32'h7) begin
+      fail($sformatf("read acknowledged before a core reset returns %h, expected 7", rdata));
+    end
+    @(negedge reg_clk);
+    reg_raise(1'b1, ADDR_LAMBDA, 32'hB);
+    reg_wait_ack(1'b1, "rise of write before core reset");
+    core_reset_assert();
+    wait_clk(4);
+    core_reset_release();
+    wait_clk(12);
+    reg_finish(rdata);
+    reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, LAMBDA_RESET, "write acknowledged before a core reset");
   endtask
 
   // ===============================================================
@@ -1079,7 +1106,47 @@ module ofe_tb;
     stable_check = 1'b1;
   endtask
 
+  // Test mode with scan_en low and no shift, so the registers keep
+  // their values. The core reset pin is pulsed from cycle reset_at
+  // when it is not negative.
+  task automatic pass_test_mode(input int cycles, input int reset_at, input string what);
+    @(negedge clk);
+    stable_check = 1'b0;
+    test_mode    = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (s_axis_tready || m_axis_tvalid || reg_ack) begin
+        fail($sformatf("%s: s_axis_tready %b, m_axis_tvalid %b, reg_ack %b in test mode",
+                       what, s_axis_tready, m_axis_tvalid, reg_ack));
+      end
+      @(negedge clk);
+      rst_n = !(reset_at >= 0 && i >= reset_at && i < reset_at + 4);
+    end
+    test_mode    = 1'b0;
+    stable_check = 1'b1;
+  endtask
+
   task automatic run_test_mode();
+    logic [31:0] rdata;
+
+    // registers kept with both resets high
+    reg_write(ADDR_LAMBDA, 32'h9);
+    reg_write(ADDR_ALPHA2, 32'h1234);
+    pass_test_mode(40, -1, "resets high");
+    reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, 32'h9, "LAMBDA after test mode with rst_n high");
+    reg_expect(ADDR_ALPHA2, 32'hFFFF_FFFF, 32'h1234, "ALPHA2 after test mode with rst_n high");
+
+    // A write acknowledged before test mode is cleared by a core reset
+    // from the pin. It must not be made again when test mode ends with
+    // the request still high.
+    @(negedge reg_clk);
+    reg_raise(1'b1, ADDR_LAMBDA, 32'hC);
+    reg_wait_ack(1'b1, "rise of write before test mode");
+    pass_test_mode(40, 8, "core reset with a write taken");
+    reg_finish(rdata);
+    reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, LAMBDA_RESET, "write taken before a core reset in test mode");
+    reg_expect(ADDR_ALPHA2, 32'hFFFF_FFFF, ALPHA2_RESET, "ALPHA2 after a core reset in test mode");
+
     load_case("noseed");
     program_case();
     expect_outputs();
