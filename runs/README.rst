@@ -1,0 +1,33 @@
+======================
+Helmond-OFE: run table
+======================
+
+.. sectnum::
+
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with the
+commit whose tree it ran. Layout figures are at SS with the aged derates,
+OCV and 30 ps of uncertainty. Timing before the clock tree uses ideal
+clocks. SRAM figures rest on the macros' typical-only views and are
+estimates.
+
+The following table gives the flow runs.
+
+=====  =======  ===================  ========  =========  ====  ========  ===  ================  ======================================
+Run    Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)        Record
+=====  =======  ===================  ========  =========  ====  ========  ===  ================  ======================================
+S1     2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a  16,299 cells      ``s1_synth.rst``
+P1     2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a  65,136 core       ``p1_place.rst``
+P1     2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a  65,136 core       ``p1_place.rst``
+=====  =======  ===================  ========  =========  ====  ========  ===  ================  ======================================
+
+The following table gives the function runs (``signoff run --only``).
+
+=====  =======  ===============================  ====================================================  ========================
+Run    Commit   Checks                           Result                                                Record
+=====  =======  ===============================  ====================================================  ========================
+F1     2c1d939  lock, design, bench              pass, bench_tile_cycles 1766.5                        ``f1_function.rst``
+F2     c3242f8  bench, coverage, mutants         pass, 28 of 30 and 17 of 20 mutants, coverage 99.6%   ``f1_function.rst``
+=====  =======  ===============================  ====================================================  ========================
