@@ -14,8 +14,35 @@ module ofe_hs_lane (
   input  logic [15:0] v_down,
   input  logic [31:0] block_vector,   // one cycle after the neighbours
   input  logic [31:0] gradient,
-  output logic [31:0] flow            // eight cycles after the neighbours
+  output logic [31:0] flow            // nine cycles after the neighbours
 );
+
+  // ---- Input registers -----------------------------------------------------
+
+  // Every input is registered before it reaches an adder, because synthesis
+  // maps the lane on its own and sizes its adders as if the ports arrived at
+  // the clock edge.
+  logic [15:0] u_left_in;
+  logic [15:0] u_right_in;
+  logic [15:0] u_up_in;
+  logic [15:0] u_down_in;
+  logic [15:0] v_left_in;
+  logic [15:0] v_right_in;
+  logic [15:0] v_up_in;
+  logic [15:0] v_down_in;
+  logic [31:0] gradient_in;
+
+  always_ff @(posedge clk) begin
+    u_left_in <= u_left;
+    u_right_in <= u_right;
+    u_up_in <= u_up;
+    u_down_in <= u_down;
+    v_left_in <= v_left;
+    v_right_in <= v_right;
+    v_up_in <= v_up;
+    v_down_in <= v_down;
+    gradient_in <= gradient;
+  end
 
   // ---- Neighbour sums and gradient decode ---------------------------------
 
@@ -31,8 +58,8 @@ module ofe_hs_lane (
   logic        [8:0]  digits_x;
   logic        [8:0]  digits_y;
 
-  assign digits_x = {gradient[7:0], 1'b0};
-  assign digits_y = {gradient[15:8], 1'b0};
+  assign digits_x = {gradient_in[7:0], 1'b0};
+  assign digits_y = {gradient_in[15:8], 1'b0};
 
   logic signed [16:0] pair_u_a;
   logic signed [16:0] cross_u_a;
@@ -45,21 +72,23 @@ module ofe_hs_lane (
   logic signed [8:0]  grad_t_a;
   logic        [1:0]  weight_man_a;
   logic        [4:0]  weight_exp_a;
+  logic        [31:0] block_vector_a;
 
   always_ff @(posedge clk) begin
-    pair_u_a <= 17'(signed'(u_left)) + 17'(signed'(u_right));
-    cross_u_a <= 17'(signed'(u_up)) + 17'(signed'(u_down));
-    pair_v_a <= 17'(signed'(v_left)) + 17'(signed'(v_right));
-    cross_v_a <= 17'(signed'(v_up)) + 17'(signed'(v_down));
+    pair_u_a <= 17'(signed'(u_left_in)) + 17'(signed'(u_right_in));
+    cross_u_a <= 17'(signed'(u_up_in)) + 17'(signed'(u_down_in));
+    pair_v_a <= 17'(signed'(v_left_in)) + 17'(signed'(v_right_in));
+    cross_v_a <= 17'(signed'(v_up_in)) + 17'(signed'(v_down_in));
     for (int i = 0; i < 4; i++) begin
       booth_x_a[i] <= booth(digits_x[2*i +: 3]);
       booth_y_a[i] <= booth(digits_y[2*i +: 3]);
     end
-    grad_x_a <= gradient[7:0];
-    grad_y_a <= gradient[15:8];
-    grad_t_a <= gradient[24:16];
-    weight_man_a <= gradient[26:25];
-    weight_exp_a <= gradient[31:27];
+    grad_x_a <= gradient_in[7:0];
+    grad_y_a <= gradient_in[15:8];
+    grad_t_a <= gradient_in[24:16];
+    weight_man_a <= gradient_in[26:25];
+    weight_exp_a <= gradient_in[31:27];
+    block_vector_a <= block_vector;
   end
 
   // ---- Mean and increment over the block vector ----------------------------
@@ -83,8 +112,8 @@ module ofe_hs_lane (
 
   assign sum_u = 18'(pair_u_a) + 18'(cross_u_a) + 18'sd2;
   assign sum_v = 18'(pair_v_a) + 18'(cross_v_a) + 18'sd2;
-  assign excess_u = 19'(pair_u_a) + 19'(cross_u_a) + 19'sd2 - (19'(signed'(block_vector[15:0])) <<< 2);
-  assign excess_v = 19'(pair_v_a) + 19'(cross_v_a) + 19'sd2 - (19'(signed'(block_vector[31:16])) <<< 2);
+  assign excess_u = 19'(pair_u_a) + 19'(cross_u_a) + 19'sd2 - (19'(signed'(block_vector_a[15:0])) <<< 2);
+  assign excess_v = 19'(pair_v_a) + 19'(cross_v_a) + 19'sd2 - (19'(signed'(block_vector_a[31:16])) <<< 2);
 
   logic signed [11:0] delta_u_b;
   logic signed [11:0] delta_v_b;

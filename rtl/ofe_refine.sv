@@ -43,9 +43,9 @@ module ofe_refine (
   // Tile state and phases
   // ==========================================================================
 
-  localparam int SweepCycles = 274;
+  localparam int SweepCycles = 275;
   localparam int LaneStart = 10;
-  localparam int WriteStart = 18;
+  localparam int WriteStart = 19;
 
   logic [1:0]  slot4;
   logic        cur_half;
@@ -743,16 +743,16 @@ module ofe_refine (
   );
 
   // Gradient row r of a block leaves the warp six cycles after reference
-  // row r + 3 entered it, and the lanes finish it eight cycles later.
+  // row r + 3 entered it, and the lanes finish it nine cycles later.
   logic [5:0] gradient_delay;
-  logic [7:0] result_delay;
+  logic [8:0] result_delay;
   logic       gradient_valid;
   logic       result_valid;
   logic [7:0] gradient_count;
   logic [7:0] result_count;
 
   assign gradient_valid = gradient_delay[5];
-  assign result_valid = result_delay[7];
+  assign result_valid = result_delay[8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -762,7 +762,7 @@ module ofe_refine (
       result_count <= '0;
     end else begin
       gradient_delay <= {gradient_delay[4:0], compute_busy && compute_row >= 3'd3};
-      result_delay <= {result_delay[6:0], gradient_valid};
+      result_delay <= {result_delay[7:0], gradient_valid};
       if (gradient_valid) begin
         gradient_count <= gradient_count + 8'd1;
       end
@@ -826,14 +826,18 @@ module ofe_refine (
   end
 
   logic [7:0] request_word;
+  logic [5:0] request_block;
 
+  // The block vector reaches the lanes unregistered, a cycle after the
+  // neighbours, so its block is requested a cycle after their word.
   assign request_word = 8'(sweep_cycle - 9'(LaneStart - 1));
+  assign request_block = {3'((sweep_cycle - 9'(LaneStart)) >> 5), 3'(sweep_cycle - 9'(LaneStart))};
 
   always_comb begin
     index_request = '0;
     target_request = ToNone;
     if (sweep_active) begin
-      index_request = {request_word[7:5], request_word[2:0]};
+      index_request = request_block;
       target_request = ToLane;
     end else if (row0_event) begin
       index_request = neighbour(gradient_block + 6'd1, ToUp);
@@ -959,9 +963,7 @@ module ofe_refine (
     .gated_clk   (lane_clk)
   );
 
-  always_ff @(posedge lane_clk) begin
-    block_vector <= sweep_active ? vector_word : vector_own;
-  end
+  assign block_vector = sweep_active ? vector_word : vector_own;
 
   for (genvar c = 0; c < 4; c++) begin : g_lane
     ofe_hs_lane u_lane (
