@@ -45,15 +45,17 @@ FLOW_OPENROAD = openroad -no_splash -threads $(FLOW_CORES) -exit
 # this same make run.
 FLOW_SYNTH_INPUTS = $(OFE_RTL) $(OFE_FUNC_SDC) \
                     $(OFE_GRADE_DIR)/*_SS_*.lib $(OFE_GRADE_DIR)/fakeram_*.lib \
-                    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk
+                    $(FLOW_ROOT)/flow/config.mk
 
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha \
                         $(addprefix $(FLOW_ROOT)/flow/,outline.tcl pins.tcl scan_swap.tcl \
                           macros.tcl pdn.tcl pdn_post.tcl checks.tcl columns.tcl)
 
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha \
-                    $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl \
-                      detail_place_post.tcl checks.tcl)
+FLOW_GLOBAL_INPUTS = $(FLOW_STAMPS)/floorplan.sha \
+                     $(FLOW_ROOT)/flow/global_place_post.tcl $(FLOW_ROOT)/flow/checks.tcl
+
+FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
+                     $(FLOW_ROOT)/flow/detail_place_post.tcl $(FLOW_ROOT)/flow/checks.tcl
 
 define flow-stamp
 	@mkdir -p $(@D)
@@ -72,8 +74,11 @@ $(FLOW_STAMPS)/synth.sha: flow-force
 $(FLOW_STAMPS)/floorplan.sha: flow-force | $(FLOW_RESULTS)/1_synth.odb
 	$(call flow-stamp,$(FLOW_FLOORPLAN_INPUTS),)
 
-$(FLOW_STAMPS)/place.sha: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
-	$(call flow-stamp,$(FLOW_PLACE_INPUTS),ROUTABILITY=$(FLOW_GPL_ROUTABILITY))
+$(FLOW_STAMPS)/global.sha: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
+	$(call flow-stamp,$(FLOW_GLOBAL_INPUTS),ROUTABILITY=$(FLOW_GPL_ROUTABILITY))
+
+$(FLOW_STAMPS)/detail.sha: flow-force | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call flow-stamp,$(FLOW_DETAIL_INPUTS),)
 
 # ===============================================================
 # Stages
@@ -85,10 +90,10 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global.sha
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail.sha
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: synth floorplan global-place place floorplan-check flow-clean
