@@ -409,6 +409,15 @@ their pin side toward the logic they serve. In each column the south macro
 sits on the core's south edge and the north macro on its north edge, which
 leaves a channel of about 20 um at mid-height.
 
+The first synthesis at LANES = 5 gives 16,299 um^2 of cells, so the core
+is (16,299 + 17,556) / 0.52 = 65,100 um^2. At 1.3:1 on the row and site
+grid that is 291.0 x 223.8 um, with the core inset by 2.16 um (a die of
+295.3 x 228.2 um). Two 84 um macros in a column leave a mid-height channel
+of 55.8 um, of which a 20 um corridor along its centre is kept for the
+clock trunk by soft blockages. Six columns of 16.72 um leave three bands of
+63.6 um. A halo of 2.16 um keeps rows clear of every macro, and the
+current-pixel macro stands 10 um east of column C1.
+
 The following table places the macros. R0 has its pins on the west side and
 MY on the east.
 

@@ -21,6 +21,9 @@ Run    Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC  A
 S1     2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a  16,299 cells      ``s1_synth.rst``
 P1     2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a  65,136 core       ``p1_place.rst``
 P1     2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a  65,136 core       ``p1_place.rst``
+S2     2b14d34  synthesis            n/a       n/a        n/a   n/a       n/a  16,420 cells      ``p2_place.rst``
+P2     2b14d34  global placement     +2.3      0          n/a   n/a       n/a  65,287 core       ``p2_place.rst``
+P2     2b14d34  detailed placement   +3.2      0          n/a   n/a       n/a  65,287 core       ``p2_place.rst``
 =====  =======  ===================  ========  =========  ====  ========  ===  ================  ======================================
 
 The following table gives the function runs (``signoff run --only``).
@@ -30,4 +33,6 @@ Run    Commit   Checks                           Result                         
 =====  =======  ===============================  ====================================================  ========================
 F1     2c1d939  lock, design, bench              pass, bench_tile_cycles 1766.5                        ``f1_function.rst``
 F2     c3242f8  bench, coverage, mutants         pass, 28 of 30 and 17 of 20 mutants, coverage 99.6%   ``f1_function.rst``
+F3     cbd5193  lock, design, bench              pass, bench_tile_cycles 1766.5                        ``f1_function.rst``
+C1     2b14d34  .ci/run on a clean clone         8 passed, 0 failed, 46 minutes                        ``p2_place.rst``
 =====  =======  ===============================  ====================================================  ========================

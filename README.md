@@ -12,7 +12,7 @@ window, the pixel rings, the flow ping-pong and the gradients.
 
 ![Placement of ofe, cells coloured by unit](runs/ofe_place.png)
 
-The picture shows the placed block of run P1: refinement red, cost array
+The picture shows the placed block of run P2: refinement red, cost array
 green, census blue, seeds orange, tile control purple, input port cyan,
 output packer magenta, register port light green, SRAM macros dark grey.
 
@@ -28,10 +28,10 @@ The following table gives the targets against the measured figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile | F1, bench `test=workload` |
-| Setup at SS, placed, ideal clock | WNS no worse than -45 ps at this stage | WNS -41.6 ps, TNS -552.4 ps | P1 |
-| Cells | about 50,000 | 118,965 at LANES = 5 | S1 |
-| SLVT share | at most 32% of instances | 12.2% after synthesis | S1 |
-| Outline | 1.3:1 at 52% | core 291.0 x 223.8 um at 52.0% | P1 |
+| Setup at SS, placed, ideal clock | WNS no worse than -45 ps at this stage | WNS +3.2 ps, TNS 0 (P1 before the lane fix: -41.6 ps) | P2 |
+| Cells | about 50,000 | 119,136 at LANES = 5 | S2 |
+| SLVT share | at most 32% of instances | 7.0% after placement | P2 |
+| Outline | 1.3:1 at 52% | core 291.3 x 224.1 um at 52.0% | P2 |
 | Hold at SS and FF | met | not measured (no clock tree) | |
 | Max transition | 75 ps data, 45 ps clock | data limit in the grade; not measured | |
 | Clock routing M5 to M7 | every clock net | not routed | |
@@ -41,8 +41,11 @@ The following table gives the targets against the measured figures.
 
 - The block is 2.4 times the cell estimate (run S1). LANES = 4 would come
   nearest 50,000 but misses the throughput target, so LANES = 5 is built.
-- Placed timing misses by 41.6 ps, all in the first stage of the sweep
-  lanes and in two output ports on ideal clocks (run P1).
+- Placed timing meets 909 ps at SS on ideal clocks with 3.2 ps to spare
+  (run P2). The warp unit holds the worst paths, and the output ports
+  `m_axis_tvalid` and `s_axis_tready` are to be judged after the clock tree.
+- CI takes about 46 minutes (run C1), against the aim of 20, most of it in
+  synthesis and timing-driven global placement.
 - Clock tree, scan stitching, routing, GDS and the full sign-off run are
   not done. Hold, clock routing on M5 to M7, transitions, IR drop, DRC and
   LVS are not measured.
