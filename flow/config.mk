@@ -88,19 +88,14 @@ export MACRO_ROWS_HALO_X = $(OFE_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(OFE_MACRO_HALO)
 
 # ===============================================================
-# Placement
-# ===============================================================
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(OFE_FLOW_DIR)/global_place_post.tcl
-export POST_DETAIL_PLACE_TCL = $(OFE_FLOW_DIR)/detail_place_post.tcl
-
-# ===============================================================
 # Routing layers
 # ===============================================================
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-# Clock tree, routing and finishing settings are kept apart, so that a
-# change to them does not redo synthesis.
+# Placement, clock tree, routing and finishing settings are kept apart,
+# so that a change to them does not redo synthesis.
+include $(OFE_ROOT)/flow/place.mk
 include $(OFE_ROOT)/flow/cts.mk
 include $(OFE_ROOT)/flow/route.mk
+include $(OFE_ROOT)/flow/detail_route.mk

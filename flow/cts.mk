@@ -2,7 +2,10 @@
 # cts.mk  parasitics and clock tree settings of ofe
 # ---------------------------------------------------------------
 
-export SET_RC_TCL = $(OFE_FLOW_DIR)/set_rc.tcl
+# The flow sources this file wherever it loads a design. Run R1 named it
+# as SET_RC_TCL, which the flow no longer reads, so its tree was built
+# with the platform's clock wire estimate.
+export LAYER_PARASITICS_FILE = $(OFE_FLOW_DIR)/set_rc.tcl
 
 # ===============================================================
 # Clock tree

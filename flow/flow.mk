@@ -55,7 +55,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(OFE_FUNC_SDC) \
                           macros.tcl pdn.tcl pdn_post.tcl checks.tcl columns.tcl fastroute.tcl)
 
 FLOW_GLOBAL_INPUTS = $(FLOW_STAMPS)/floorplan.sha \
-                     $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_stitch.tcl checks.tcl)
+                     $(addprefix $(FLOW_ROOT)/flow/,place.mk global_place_post.tcl scan_stitch.tcl checks.tcl)
 
 FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)
@@ -66,7 +66,7 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
                   $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl)
 
-FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/route.mk
+FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/drt.sha
 

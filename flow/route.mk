@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# route.mk  routing and finishing settings of ofe
+# route.mk  global routing settings of ofe
 # ---------------------------------------------------------------
 
 # ===============================================================
@@ -18,19 +18,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(OFE_FLOW_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OFE_FLOW_DIR)/global_route_post.tcl
-
-# ===============================================================
-# Detailed routing
-# ===============================================================
-# Antennas are repaired at global route, where a round is cheap. After
-# detailed routing each round costs another pass of the router over
-# 150,000 instances, so one round is allowed there, and the router
-# stops after 30 iterations with whatever violations remain listed.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 30
-
-# ===============================================================
-# Finishing
-# ===============================================================
-# The fakeram macros have an abstract and no layout.
-export GDS_ALLOW_EMPTY = fakeram_.*

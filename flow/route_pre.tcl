@@ -2,6 +2,11 @@
 # route_pre.tcl  clock trunk routing rule before global route
 # ---------------------------------------------------------------
 
+# Routing layers
+# Clock nets above the leaf level are held to M5 to M7, as at the
+# floorplan, so that the rule stands in this stage's own script.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 # Layer capacity
 # With 25% taken from every layer, global route left 7,608 horizontal
 # overflows over the cost array after 15 rounds, where the six census
