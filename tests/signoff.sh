@@ -31,7 +31,9 @@ check() {
 
 # Sign-off command
 # SIGNOFF OPEN also exits 0, so the verdict line is read as well.
-check signoff signoff run signoff/ofe.toml -j "$threads"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
+check signoff signoff run signoff/ofe.toml -j "$threads" ${SIGNOFF_ARGS:-}
 verdict=$(grep -E '^SIGNOFF ' "$own/signoff.log" | tail -n 1)
 case "$verdict" in
   "SIGNOFF PASS"*) ;;
