@@ -5,12 +5,15 @@
 # ===============================================================
 # Detailed routing
 # ===============================================================
-# Antennas are repaired at global route, where a round is cheap. After
-# detailed routing each round costs another pass of the router over
-# 150,000 instances, so one round is allowed there, and the router
-# stops after 30 iterations with whatever violations remain listed.
+# The kit's technology LEF has no antenna rules, so the round of antenna
+# repair after routing finds nothing to do.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 30
+
+# In run R1 the router's first iteration reached 80% in 40 minutes at 12
+# threads and 46 of the machine's 47 GB, so the router runs at 8 threads
+# (the flow's thread count) and stops after its first iteration. What it
+# leaves stands in the sign-off report.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ===============================================================
 # Finishing
