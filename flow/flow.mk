@@ -61,7 +61,8 @@ FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
-                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl port_clocks.tcl scan_enable.tcl checks.tcl)
+                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl port_clocks.tcl cts_hold.tcl \
+                    scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
                   $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl)
@@ -122,7 +123,10 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail.sha
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
-	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	$(FLOW_ORFS) do-4_1_cts
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold
+	test $(FLOW_RESULTS)/4_2_cts_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb
+	cp $(FLOW_RESULTS)/4_2_cts_hold.odb $@
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
