@@ -180,4 +180,8 @@ plusargs (``test=NAME``).
        timing run, at every corner. On the tree of run R1 (placement
        parasitics, SS) the output registers are clocked at 386 to 455 ps
        against a mean of 448 ps, but the stream input registers at 382 to
-       445 ps, up to 66 ps early, which is open.
+       445 ps, up to 66 ps early. Since run R2 the clock tree stage puts
+       a buffer in front of each port flop more than 15 ps early, one
+       stage a round. On R2's tree (placement parasitics, SS) the
+       earliest went from 49.7 ps to 14.3 ps before the mean in three
+       rounds (38 buffers).

@@ -477,6 +477,20 @@ Each SRAM then gets a copy of the nearest leaf buffer of the ungated
 tree, beside that buffer and driven from its input, and clock wires over
 70 um get repeaters.
 
+The port budgets count from the mean clock arrival at the registers, so
+a register on a port path must be clocked within 30 ps of that mean.
+Once the tree is built and the SDC read, each such flop that is more than
+15 ps early at SS gets a BUFx2 in front of its clock pin, shared with
+the other early flops of its leaf net, one stage a round for up to four
+rounds. Clock gates and SRAMs on port paths keep their clocks. Clock
+wires are estimated with M5's resistance at every stage, because the
+nets above the leaf level are routed on M5 to M7.
+
+Hold is repaired twice once the tree is built. The first pass treats
+each endpoint once with buffers. The second may also use the HB delay
+cells, which synthesis does not use, and closes the scan hops between
+gated subtrees, where the skew exceeds what one buffer can cover.
+
 The plan's own trunk along the mid-height channel, with a spine in each
 band, is not built yet. The tree builder places the trunk, and the 20 um
 corridor kept by soft blockages at placement is not used by it.

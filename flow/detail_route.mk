@@ -9,10 +9,11 @@
 # repair after routing finds nothing to do.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
-# In run R1 the router's first iteration reached 80% in 40 minutes at 12
-# threads and 46 of the machine's 47 GB, so the router runs at 8 threads
-# (the flow's thread count) and stops after its first iteration. What it
-# leaves stands in the sign-off report.
+# The router's memory grows with the work done, to a peak of 47.8 GB in
+# run R2's first iteration at 8 threads (the flow's thread count), so a
+# swap file must back the machine's 47 GB. An end iteration of 1 runs
+# iterations 0 and 1. R2's iteration 0 took 98 minutes and left 61,390
+# violations. What the router leaves stands in the sign-off report.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ===============================================================

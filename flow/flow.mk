@@ -131,7 +131,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
 
+# The router peaked at 47.8 GB in run R2, above the machine's memory.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/drt.sha
+	@awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { if (total < 64 * 1048576) { printf "flow: detailed routing needs 64 GB of memory and swap, this machine has %d GB\n", total / 1048576; exit 1 } }' /proc/meminfo
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha

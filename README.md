@@ -10,76 +10,80 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Placed block with its clock tree, run R1](runs/ofe_cts.png)
+![Placed block with its clock tree, run R2](runs/ofe_r2_cts.png)
 
-The picture shows the block of run R1 after its clock tree: refinement
+The picture shows the block of run R2 after its clock tree: refinement
 red, cost array green, census blue, seeds orange, tile control purple,
 input port cyan, output packer magenta, register port light green, SRAM
 macros dark grey.
 
 ## Status
 
-The block is **not signed off**. The first full pass (run R1) has
-stitched the scan chains, built the clock tree and routed the block
-globally without overflow. Its detailed routing was stopped inside the
-first iteration (80% done, 37,338 violations, 46 GB of memory), so the
-GDS and `make signoff` were not reached and no sign-off verdict exists
-yet. Each figure names its run, whose commit and record are in
-`runs/README.rst`.
+The block is **not signed off**, and no whole sign-off run has given a
+verdict yet. Run R2 rebuilt the block from an empty build folder with
+the flow of commits 59c9fc4 to cbd3bf8: placement spread over the core,
+the clock tree with its port-register and second hold passes, and a
+global route without overflow. The router's first iteration took 98
+minutes and left 61,390 violations, and its second was stopped
+unfinished, so R2 has no routed database, GDS or sign-off verdict. Each figure names its run, whose commit and record
+are in `runs/README.rst`.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 builds. From there on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+of R1 and R2 builds. From there on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 The following table gives the targets against the measured figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile | F4, bench `test=workload` |
-| Setup at SS, aged, with OCV | met | WNS -9.9 ps, TNS -9.9 ps (`s_axis_tready`) after the tree at placement parasitics; WNS -980.3 ps, TNS -39,936 ps at global-route parasitics without repair | R1 |
-| Hold at SS and FF | met | WNS -111.5 ps at the flow A SRAM inputs after the tree and 16,261 hold buffers; -219.9 ps at global-route parasitics | R1 |
-| Cells | about 50,000 | 119,226 at LANES = 5 (154,679 after the tree and repair) | S3, R1 |
-| SLVT share | at most 32% of instances | 8.2% after the tree | R1 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52% | R1 |
-| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | insertion 370 to 522 ps (mean 449) at SS, 152 ps skew over all registers | R1 |
+| Setup at SS, aged, with OCV | met | WNS -0.4 ps, TNS -0.7 ps after the tree and both hold passes, placement parasitics; WNS -899.4 ps, TNS -27,417 ps at global-route parasitics without repair | R2 |
+| Hold at SS and FF | met | WNS 0.0 ps after the second hold pass, placement parasitics; -108.2 ps at global-route parasitics | R2 |
+| Cells | about 50,000 | 119,226 at LANES = 5 (160,643 after the tree and both hold passes) | S3, R2 |
+| SLVT share | at most 32% of instances | 8.4% of the standard cells after the tree | R2 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52% | R2 |
+| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | insertion 408 to 588 ps (mean 485) at SS, 179 ps skew over all registers; port flops within 15 ps of the mean | R2 |
 | Max transition | 75 ps data, 45 ps clock | not measured on a routed database | |
 | Clock routing M5 to M7 | every clock net to the last buffer level | rule and layers set at global route; not measured | |
 | Static IR drop | at most 2% a rail | not measured | |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | F4 |
-| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the global-route netlist | R1 |
+| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on R1's global-route netlist | R1, R2 |
 
 ## Open items
 
-- Detailed routing, antennas, fill, GDS and `make signoff` (every check in
-  modes func and shift at SS, TT and FF, the scan shift simulation of the
-  final netlist, the four-state run, the clock-layer and Vt report and the
-  layout figures) have not run. `signoff/pending` holds no rows yet,
-  because no whole sign-off run exists to give their figures.
-- Hold at the flow A SRAM inputs misses by 111.5 ps after repair: its
-  clock comes from a leaf of the ungated tree 99 um away, behind two
-  repeaters, later than the gated lane registers that write it (R1).
-- `s_axis_tready` misses setup by 9.9 ps: it is gated by the core reset,
-  which reaches it through the test-mode bypass and five buffers of the
-  reset fanout (R1).
-- The stream input registers are clocked up to 66 ps before the mean
-  register clock arrival at SS (382 to 445 ps against 448 ps), outside the
-  30 ps that the interface specification promises (R1, placement
-  parasitics).
+- Detailed routing, fill, GDS and `make signoff` (every check in modes
+  func and shift at SS, TT and FF, the scan shift simulation of the final
+  netlist, the four-state run, the clock-layer and Vt report and the
+  layout figures) have not finished. `signoff/pending` holds no rows yet,
+  because no whole sign-off run has given their figures.
+- The router's first iteration left 61,390 violations (R2): 16,117
+  rect-only (15,099 on M5), 14,353 end-of-line keep-out (11,202 on M2),
+  14,652 to recheck, 6,341 shorts, 6,057 metal spacing, 2,678
+  end-of-line, 1,156 cut spacing and 36 non-sufficient metal.
+- Detailed routing is held to two iterations for run time, and its
+  memory grows with the work done (47.8 GB peak in R2's first iteration
+  at 8 threads; R1 reached 46 GB at 80% at 12), so R2 routed with a swap
+  file.
+- The cost array lies on both sides of the ref census column C4/C5 in
+  the south (picture above), so its nets cross that column, and global
+  route detours them around it through the mid-height channel. One net
+  of 53 um span has 403 guide pieces, 95 fF and 2.6 ns of transition,
+  which costs 899 ps at global-route parasitics (R2). The plan puts the
+  cost array in band C alone. Repair on global-route parasitics is
+  skipped for run time.
 - The clock tree is the tree builder's, not the plan's trunk along the
-  mid-height channel. Its insertion delay (449 ps mean at SS) and skew are
-  above the plan's figures, and clock transitions against 45 ps are not
-  yet measured.
-- The cost array packs into the south of bands B and C, where the first
-  global routes overflowed, while the north-east of band C is nearly empty
-  (picture above).
-- Repair on global-route parasitics is skipped in R1 for run time. The
-  global route reached no overflow by detouring cost-array nets around the
-  crowded south of band C (one net of 42 um span has 339 guide pieces on
-  M2), which costs 980 ps on its paths (R1).
+  mid-height channel. Its insertion delay (485 ps mean at SS in R2) and
+  skew (179 ps) are above the plan's figures. The tree builder still puts
+  a chain of delay buffers ahead of the ungated registers.
+- `s_axis_tready` was the worst setup path of R1 (-9.9 ps): it is gated
+  by the core reset through the reset fanout. Repair closed it in R2 at
+  placement parasitics.
+- Part of the refinement unit lies in the north-east of band C, away
+  from its memories in the west (R2 placement).
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
-- CI takes about 43 minutes (runs C2 and C3), against the aim of 20,
-  most of it in synthesis and timing-driven global placement.
+- CI takes about 50 minutes (run C4), against the aim of 20, most of it
+  in synthesis and timing-driven global placement.
 - Five mutants survive the bench, each traced to behaviour that no port
   shows (run F4). The bench holds at most 12 runs, so the second gap
   pattern on the corner case was dropped when runs `resync` and `settings`
@@ -101,11 +105,14 @@ and calls it.
 
 `make signoff` rebuilds the block to GDS wherever a stage's inputs
 changed (each stage is stamped by the hash of its inputs), then runs
-`tests/signoff.sh`: `signoff run signoff/ofe.toml`, the scan shift
-simulation of the final netlist (`tests/scan`), the four-state run
-(`tests/xprop`), the clock-layer and Vt report (`flow/clock_report.py`)
+`tests/signoff.sh`: `signoff run signoff/ofe.toml` and, beside it, the
+scan shift simulation of the final netlist (`tests/scan`), the four-state
+run (`tests/xprop`), the clock-layer and Vt report (`flow/clock_report.py`)
 and the layout figures (`flow/figures.py`). It takes hours and runs
-outside CI.
+outside CI. `SIGNOFF_THREADS` sets the command's cores and
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Detailed routing
+peaked at 47.8 GB in run R2, above the machine's 47 GB, so `make route`
+stops unless memory and swap together reach 64 GB.
 
 Other targets: `make bench` (the function checks alone), `make xprop`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make
