@@ -25,8 +25,8 @@ the flow of commits 59c9fc4 to cbd3bf8: placement spread over the core,
 the clock tree with its port-register and second hold passes, and a
 global route without overflow. The router's first iteration took 98
 minutes and left 61,390 violations, and its second was stopped
-unfinished, so R2 has no routed database, GDS or sign-off verdict. Each figure names its run, whose commit and record
-are in `runs/README.rst`.
+unfinished, so R2 has no routed database, GDS or sign-off verdict. Each
+figure names its run, whose commit and record are in `runs/README.rst`.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
 of R1 and R2 builds. From there on an RTL change needs a reason from a
@@ -76,8 +76,9 @@ The following table gives the targets against the measured figures.
   skew (179 ps) are above the plan's figures. The tree builder still puts
   a chain of delay buffers ahead of the ungated registers.
 - `s_axis_tready` was the worst setup path of R1 (-9.9 ps): it is gated
-  by the core reset through the reset fanout. Repair closed it in R2 at
-  placement parasitics.
+  by the core reset through the reset fanout. After R2's tree the worst
+  paths (-0.4 ps) lie in the refinement unit, and the `s_axis_tready`
+  path was not read on its own.
 - Part of the refinement unit lies in the north-east of band C, away
   from its memories in the west (R2 placement).
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
