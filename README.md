@@ -76,9 +76,10 @@ The following table gives the targets against the measured figures.
   skew (179 ps) are above the plan's figures. The tree builder still puts
   a chain of delay buffers ahead of the ungated registers.
 - `s_axis_tready` was the worst setup path of R1 (-9.9 ps): it is gated
-  by the core reset through the reset fanout. After R2's tree the worst
-  paths (-0.4 ps) lie in the refinement unit, and the `s_axis_tready`
-  path was not read on its own.
+  by the core reset through the reset fanout. On R2's tree database it
+  has 13.6 ps of slack and `m_axis_tvalid` 41.6 ps (SS, placement
+  parasitics), with the same path from the reset synchronizer, so it
+  stays the path to watch once wires are routed.
 - Part of the refinement unit lies in the north-east of band C, away
   from its memories in the west (R2 placement).
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
