@@ -91,10 +91,11 @@ FF      register    22891  252.1     295.6      359.2     107.0
 FF      SRAM        13     284.0     316.5      346.0     61.9
 ======  ==========  =====  ========  =========  ========  =========
 
-The output handshakes, gated by the core reset, met setup on this
-database (SS, placement parasitics, read in a separate session with the
-flow's constraints): ``s_axis_tready`` by 13.6 ps and ``m_axis_tvalid`` by
-41.6 ps, both from ``u_core_rst_sync/q``.
+The output handshakes, gated by the core reset, met setup on the tree
+target's database after both hold passes (SS, placement parasitics,
+read in a separate session with the flow's constraints):
+``s_axis_tready`` by 13.6 ps and ``m_axis_tvalid`` by 41.6 ps, both
+from ``u_core_rst_sync/q``.
 
 The database then held 160,643 standard cells, of which 13,150 were
 SLVT before the hold pass (8.4%), and the cells filled 45.9% of the core
