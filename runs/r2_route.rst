@@ -126,6 +126,14 @@ exist: the cost array fills the south of band B as well as band C, on
 both sides of the column, where the plan puts it in band C alone.
 Repair on global-route parasitics is still skipped.
 
+The clock nets' guides were counted on the global-route database with a
+short odb script in a scratch session. The 577 nets above the leaf level
+run on M5 (7,473 guides), M6 (2,729) and M7 (31). Their guides on M1 to
+M4 (2,692 to 2,697 a layer) match their 2,730 pins, so they are the via
+stacks down to the buffer pins. The 2,281 leaf nets run mostly on M1 to
+M3. The routed wires have not been counted, since no routed database
+exists.
+
 Detailed routing
 ================
 

@@ -44,7 +44,7 @@ The following table gives the targets against the measured figures.
 | Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52% | R2 |
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | insertion 408 to 588 ps (mean 485) at SS, 179 ps skew over all registers; port flops within 15 ps of the mean | R2 |
 | Max transition | 75 ps data, 45 ps clock | not measured on a routed database | |
-| Clock routing M5 to M7 | every clock net to the last buffer level | rule and layers set at global route; not measured | |
+| Clock routing M5 to M7 | every clock net to the last buffer level | at global route the 577 nets above the leaf level run on M5 (7,473 guides), M6 (2,729) and M7 (31), with M1 to M4 guides only as via stacks at their 2,730 pins; routed wires not measured | R2 |
 | Static IR drop | at most 2% a rail | not measured | |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | F4 |
 | Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on R1's global-route netlist | R1, R2 |
