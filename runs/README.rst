@@ -63,4 +63,5 @@ F4     db48349  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mut
 C2     2fb40b3  .ci/run on a clean clone         9 passed, 0 failed, 42.6 minutes                      ``r1_route.rst``
 C3     054b549  .ci/run on a clean clone         9 passed, 0 failed, 42.5 minutes                      ``r1_route.rst``
 C4     59c9fc4  .ci/run on a clean clone         9 passed, 0 failed, about 50 minutes                  ``r2_route.rst``
+C5     b870884  .ci/run on a clean clone         9 passed, 0 failed, about 50 minutes                  ``r2_route.rst``
 =====  =======  ===============================  ====================================================  ========================

@@ -196,9 +196,10 @@ C4 is ``.ci/run`` on a clean clone of 59c9fc4 (the placement density and
 the settings split) with the locked files beside it, run beside this
 run's synthesis and placement: 9 passed, 0 failed, in about 50 minutes
 (global placement with synthesis 39 minutes, bench with coverage and
-mutants 6 minutes, ``signoff run --early`` 4 minutes). The later
-commits change no step that CI runs. Their make files were read by
-``make -n ci`` on a clean clone of the last of them.
+mutants 6 minutes, ``signoff run --early`` 4 minutes). C5 repeats it on
+b870884, the last commit that changes a file CI reads (the clock tree
+recipe and the memory check of ``make route``): 9 passed, 0 failed, in
+about 50 minutes (global placement with synthesis 39 minutes).
 
 Not reached
 ===========

@@ -84,7 +84,7 @@ The following table gives the targets against the measured figures.
   from its memories in the west (R2 placement).
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
-- CI takes about 50 minutes (run C4), against the aim of 20, most of it
+- CI takes about 50 minutes (runs C4 and C5), against the aim of 20, most of it
   in synthesis and timing-driven global placement.
 - Five mutants survive the bench, each traced to behaviour that no port
   shows (run F4). The bench holds at most 12 runs, so the second gap
