@@ -84,7 +84,7 @@ M7, the upper signal layers, for their lower resistance over the life of
 the part. This is a flow setting and not part of the Liberty.
 The flow holds clock nets to these layers (``MIN_CLK_ROUTING_LAYER = M5``
 and ``MAX_ROUTING_LAYER = M7``), and the block plan, section Clock tree and
-power grid, adds a rule of double width and double spacing on them. The
+power grid, adds a rule of double spacing on them. The
 ``clk`` and ``reg_clk`` pins are on M6, so each root net starts on a trunk
 layer.
 

@@ -448,6 +448,9 @@ The current-pixel macro (42 um tall) stands alone at the north end of band
 A, MY, at least 10 um from C1. Band A holds refinement, the output packer and
 the register port, band B the input registers, census, seeds and tile
 control, and band C the cost array with its window register at the centre.
+A fence holds the cost array in band C during global placement and keeps
+the other units out of it. It is removed after global placement, because
+the buffers that later stages add would join no group and be kept out.
 
 Both streams sit on the south edge in the vision fabric's order, west to
 east: ``m_axis_tdata`` bit 0 to 63, ``m_axis_tvalid``, ``m_axis_tready``,
@@ -467,8 +470,10 @@ the tree is built, because an ICGx1 cannot drive the root of its gated
 subtree within the 45 ps transition limit. The tree builder then builds
 one tree for the ungated registers and one for each clock gate, and
 balances them. Nets from the clock pin to the last buffer level are
-routed on M5 to M7 with double width and spacing, and the leaf nets reach
-the registers from M2 up. The targets are 45 ps of clock transition at
+routed on M5 to M7 with double spacing, and the leaf nets reach
+the registers from M2 up. Their width stays at the default, because the
+kit's width tables allow no width between the default and five times it
+on M5 to M7. The targets are 45 ps of clock transition at
 SS, 30 ps of skew at the port registers and about 300 ps of insertion.
 
 The SRAM clock pins are left off the tree while it is built, because the

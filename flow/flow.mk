@@ -55,7 +55,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(OFE_FUNC_SDC) \
                           macros.tcl pdn.tcl pdn_post.tcl checks.tcl columns.tcl fastroute.tcl)
 
 FLOW_GLOBAL_INPUTS = $(FLOW_STAMPS)/floorplan.sha \
-                     $(addprefix $(FLOW_ROOT)/flow/,place.mk global_place_post.tcl scan_stitch.tcl checks.tcl)
+                     $(addprefix $(FLOW_ROOT)/flow/,place.mk place_fence.tcl columns.tcl global_place_post.tcl scan_stitch.tcl checks.tcl)
 
 FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)

@@ -13,6 +13,7 @@
 # the whole core and keeps any region under about 56% once the tree is
 # built.
 export PLACE_DENSITY         = 0.50
+export PRE_GLOBAL_PLACE_TCL  = $(OFE_FLOW_DIR)/place_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(OFE_FLOW_DIR)/global_place_post.tcl
 
 # ===============================================================
