@@ -40,6 +40,13 @@ R2     c996bd1  second hold pass     -0.4      -0.7       0.0   n/a       n/a  +
 R2     c996bd1  global route         -899.4    -27,416.7  -108  0         n/a  1,380,021 um wire    ``r2_route.rst``
 R2     f479f5e  detailed route 0     n/a       n/a        n/a   n/a       61k  1,109,875 um wire    ``r2_route.rst``
 R2     f479f5e  detailed route 1     n/a       n/a        n/a   n/a       n/a  stopped              ``r2_route.rst``
+R3     a6e530e  global route         -527.4    -44,068.8  -222  0         n/a  1,421,673 um wire    ``r3_route.rst``
+R3     a6e530e  detailed route 0     n/a       n/a        n/a   n/a       39k  1,137,045 um wire    ``r3_route.rst``
+R4     73bdcfb  global placement     -73.5     -8,013.3   n/a   n/a       n/a  65,450 core          ``r3_route.rst``
+R4     73bdcfb  detailed placement   -18.8     -34.8      n/a   n/a       n/a  65,450 core          ``r3_route.rst``
+R4     73bdcfb  clock tree           0.0       0.0        -68   n/a       n/a  18,712 hold buffers  ``r3_route.rst``
+R4     73bdcfb  second hold pass     0.0       0.0        0.0   n/a       n/a  22,289 um2 cells     ``r3_route.rst``
+R4     73bdcfb  global route         -117.1    -1,809.9   -36   0         n/a  1,232,602 um wire    ``r3_route.rst``
 =====  =======  ===================  ========  =========  ====  ========  ===  ===================  ======================================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -64,4 +71,5 @@ C2     2fb40b3  .ci/run on a clean clone         9 passed, 0 failed, 42.6 minute
 C3     054b549  .ci/run on a clean clone         9 passed, 0 failed, 42.5 minutes                      ``r1_route.rst``
 C4     59c9fc4  .ci/run on a clean clone         9 passed, 0 failed, about 50 minutes                  ``r2_route.rst``
 C5     b870884  .ci/run on a clean clone         9 passed, 0 failed, about 50 minutes                  ``r2_route.rst``
+C6     73bdcfb  .ci/run on a clean clone         9 passed, 0 failed, 56.5 minutes beside the router    ``r3_route.rst``
 =====  =======  ===============================  ====================================================  ========================
