@@ -103,9 +103,13 @@ def decode(net):
                 cuts[cut] += 1
             layer = decoder.getLayer().getName()
         elif opcode == odb.dbWireDecoder.RECT:
-            offsets = decoder.getRect()
-            x, y = previous if previous is not None else (0, 0)
-            patches.append((layer, (x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3])))
+            # The Python binding cannot return a patch's offsets, so the
+            # patch stands at the wire point that it extends. Patches reach
+            # a few tens of nanometres from it, inside the access margin.
+            if previous is None:
+                raise RuntimeError(f"net {net.getName()}: patch before any wire point")
+            x, y = previous
+            patches.append((layer, (x, y, x, y)))
     return segments, patches, cuts
 
 
