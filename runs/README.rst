@@ -15,39 +15,41 @@ estimates.
 
 The following table gives the flow runs.
 
-=====  =======  ===================  ========  =========  ====  ========  ===  ===================  ======================================
-Run    Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)           Record
-=====  =======  ===================  ========  =========  ====  ========  ===  ===================  ======================================
-S1     2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a  16,299 cells         ``s1_synth.rst``
-P1     2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a  65,136 core          ``p1_place.rst``
-P1     2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a  65,136 core          ``p1_place.rst``
-S2     2b14d34  synthesis            n/a       n/a        n/a   n/a       n/a  16,420 cells         ``p2_place.rst``
-P2     2b14d34  global placement     +2.3      0          n/a   n/a       n/a  65,287 core          ``p2_place.rst``
-P2     2b14d34  detailed placement   +3.2      0          n/a   n/a       n/a  65,287 core          ``p2_place.rst``
-S3     db48349  synthesis            n/a       n/a        n/a   n/a       n/a  16,469 cells         ``r1_route.rst``
-R1     d851cfe  global placement     -34.8     -2,695.4   n/a   n/a       n/a  65,450 core          ``r1_route.rst``
-R1     d851cfe  detailed placement   -35.4     -149.6     n/a   n/a       n/a  65,450 core          ``r1_route.rst``
-R1     1beb40e  clock tree           -9.9      -9.9       -111  n/a       n/a  21,814 cells         ``r1_route.rst``
-R1     1beb40e  global route 1       n/a       n/a        n/a   7,608     n/a  stopped              ``r1_route.rst``
-R1     2fb40b3  global route 2       n/a       n/a        n/a   9,131     n/a  stopped              ``r1_route.rst``
-R1     2f2df5d  global route 3       n/a       n/a        n/a   0         n/a  stopped in repair    ``r1_route.rst``
-R1     054b549  global route 4       -980.3    -39,935.5  -220  0         n/a  1,315,183 um wire    ``r1_route.rst``
-R1     054b549  detailed route       n/a       n/a        n/a   n/a       37k  stopped at 80%       ``r1_route.rst``
-R2     59c9fc4  global placement     -37.5     -8,141.4   n/a   n/a       n/a  65,450 core          ``r2_route.rst``
-R2     59c9fc4  detailed placement   -30.0     -33.2      n/a   n/a       n/a  65,450 core          ``r2_route.rst``
-R2     ba129da  clock tree           -0.3      -0.3       -148  n/a       n/a  22,002 um2 cells     ``r2_route.rst``
-R2     c996bd1  second hold pass     -0.4      -0.7       0.0   n/a       n/a  +1.3% cell area      ``r2_route.rst``
-R2     c996bd1  global route         -899.4    -27,416.7  -108  0         n/a  1,380,021 um wire    ``r2_route.rst``
-R2     f479f5e  detailed route 0     n/a       n/a        n/a   n/a       61k  1,109,875 um wire    ``r2_route.rst``
-R2     f479f5e  detailed route 1     n/a       n/a        n/a   n/a       n/a  stopped              ``r2_route.rst``
-R3     a6e530e  global route         -527.4    -44,068.8  -222  0         n/a  1,421,673 um wire    ``r3_route.rst``
-R3     a6e530e  detailed route 0     n/a       n/a        n/a   n/a       39k  1,137,045 um wire    ``r3_route.rst``
-R4     73bdcfb  global placement     -73.5     -8,013.3   n/a   n/a       n/a  65,450 core          ``r3_route.rst``
-R4     73bdcfb  detailed placement   -18.8     -34.8      n/a   n/a       n/a  65,450 core          ``r3_route.rst``
-R4     73bdcfb  clock tree           0.0       0.0        -68   n/a       n/a  18,712 hold buffers  ``r3_route.rst``
-R4     73bdcfb  second hold pass     0.0       0.0        0.0   n/a       n/a  22,289 um2 cells     ``r3_route.rst``
-R4     73bdcfb  global route         -117.1    -1,809.9   -36   0         n/a  1,232,602 um wire    ``r3_route.rst``
-=====  =======  ===================  ========  =========  ====  ========  ===  ===================  ======================================
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
+Run  Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC       Area (um2)           Record
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
+S1   2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a       16,299 cells         ``s1_synth.rst``
+P1   2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
+P1   2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
+S2   2b14d34  synthesis            n/a       n/a        n/a   n/a       n/a       16,420 cells         ``p2_place.rst``
+P2   2b14d34  global placement     +2.3      0          n/a   n/a       n/a       65,287 core          ``p2_place.rst``
+P2   2b14d34  detailed placement   +3.2      0          n/a   n/a       n/a       65,287 core          ``p2_place.rst``
+S3   db48349  synthesis            n/a       n/a        n/a   n/a       n/a       16,469 cells         ``r1_route.rst``
+R1   d851cfe  global placement     -34.8     -2,695.4   n/a   n/a       n/a       65,450 core          ``r1_route.rst``
+R1   d851cfe  detailed placement   -35.4     -149.6     n/a   n/a       n/a       65,450 core          ``r1_route.rst``
+R1   1beb40e  clock tree           -9.9      -9.9       -111  n/a       n/a       21,814 cells         ``r1_route.rst``
+R1   1beb40e  global route 1       n/a       n/a        n/a   7,608     n/a       stopped              ``r1_route.rst``
+R1   2fb40b3  global route 2       n/a       n/a        n/a   9,131     n/a       stopped              ``r1_route.rst``
+R1   2f2df5d  global route 3       n/a       n/a        n/a   0         n/a       stopped in repair    ``r1_route.rst``
+R1   054b549  global route 4       -980.3    -39,935.5  -220  0         n/a       1,315,183 um wire    ``r1_route.rst``
+R1   054b549  detailed route       n/a       n/a        n/a   n/a       37k       stopped at 80%       ``r1_route.rst``
+R2   59c9fc4  global placement     -37.5     -8,141.4   n/a   n/a       n/a       65,450 core          ``r2_route.rst``
+R2   59c9fc4  detailed placement   -30.0     -33.2      n/a   n/a       n/a       65,450 core          ``r2_route.rst``
+R2   ba129da  clock tree           -0.3      -0.3       -148  n/a       n/a       22,002 um2 cells     ``r2_route.rst``
+R2   c996bd1  second hold pass     -0.4      -0.7       0.0   n/a       n/a       +1.3% cell area      ``r2_route.rst``
+R2   c996bd1  global route         -899.4    -27,416.7  -108  0         n/a       1,380,021 um wire    ``r2_route.rst``
+R2   f479f5e  detailed route 0     n/a       n/a        n/a   n/a       61k       1,109,875 um wire    ``r2_route.rst``
+R2   f479f5e  detailed route 1     n/a       n/a        n/a   n/a       n/a       stopped              ``r2_route.rst``
+R3   a6e530e  global route         -527.4    -44,068.8  -222  0         n/a       1,421,673 um wire    ``r3_route.rst``
+R3   a6e530e  detailed route 0     n/a       n/a        n/a   n/a       39k       1,137,045 um wire    ``r3_route.rst``
+R3   a6e530e  detailed route 2     n/a       n/a        n/a   n/a       2,529     1,131,842 um wire    ``r3_route.rst``
+R3   d6ffc07  sign-off, extracted  -633.1    -47,760    -191  n/a       11 rules  47.0% of free core   ``r3_route.rst``
+R4   73bdcfb  global placement     -73.5     -8,013.3   n/a   n/a       n/a       65,450 core          ``r3_route.rst``
+R4   73bdcfb  detailed placement   -18.8     -34.8      n/a   n/a       n/a       65,450 core          ``r3_route.rst``
+R4   73bdcfb  clock tree           0.0       0.0        -68   n/a       n/a       18,712 hold buffers  ``r3_route.rst``
+R4   73bdcfb  second hold pass     0.0       0.0        0.0   n/a       n/a       22,289 um2 cells     ``r3_route.rst``
+R4   73bdcfb  global route         -117.1    -1,809.9   -36   0         n/a       1,232,602 um wire    ``r3_route.rst``
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
 clocks are propagated, setup is read at SS and hold at FF, with placement

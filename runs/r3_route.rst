@@ -92,6 +92,106 @@ The router's memory again followed its progress, from 16.4 GB at 10% to
 a peak of 46.4 GB, and the machine's swap file held up to 15 GB of it
 while R4 and a CI run shared the machine.
 
+Iterations 1 and 2 took 89 and 44 minutes::
+
+    [INFO DRT-0199]   Number of violations = 4510.
+    [INFO DRT-0199]   Number of violations = 2529.
+    [INFO DRT-0267] cpu time = 37:10:29, elapsed time = 03:21:25, memory = 43133.54 (MB), peak = 47648.84 (MB)
+    Total wire length = 1131842 um.
+    Total number of vias = 1527254.
+
+Of the 2,529 violations left, 1,173 are end-of-line keep-out or end of
+line (928 on M2), 594 metal spacing (432 on M3), 450 recheck, 211 shorts
+and 101 cut spacing. Antenna repair found nothing to do, since the
+kit's technology LEF has no antenna rules. Fill, the final report with
+extraction and the GDS merge took 13 minutes.
+
+R3: sign-off
+============
+
+The checkout held the fence commit by then, so ``make signoff`` would
+have rebuilt the block from placement. ``tests/signoff.sh``, the
+recipe's second half, was run alone on R3's database with
+``SIGNOFF_THREADS=14`` and ``SIGNOFF_ARGS=--record``, from commit
+d6ffc07's configuration. Its clock-layer report stopped on the first
+wire patch (``dbWireDecoder.getRect`` has no Python binding for its
+output arguments); d6ffc07 places a patch at its wire point, and the
+report was run again on the same database. The following table gives
+the checks.
+
+===========  ======  ===============================================================
+Check        Result  Figure
+===========  ======  ===============================================================
+lock         pass
+design       pass
+size         pass
+bench        pass    16 of 16 items
+structure    fail    16 unread inputs, ``reg_wdata`` bits 31:16
+placement    pass
+coverage     pass
+grid         pass
+crossings    fail    the shift-mode entry ``other/rst_n`` matches no crossing for
+                     ``reg_rst_n``
+equiv        pass    compared with ``scan_en`` at 0
+mutants      pass    five survivors, as in F4
+gatesim      pass    24 of 24 items, synthesized and final netlists
+rtl          pass    269 of 70,943 compare points on 20,000 random cycles
+lvs          fail    109 shorts
+macros       pass
+parasitics   pass
+electrical   fail    3,197 pins over 75 ps at SS, worst 1.123 ns
+slack        fail    setup -633.1 ps at SS (367 endpoints), -371.0 ps at TT,
+                     -262.3 ps at FF; hold -181.0 ps at SS, -191.3 ps at FF (840
+                     endpoints); pulse width -207.4 ps at SS (27 flops)
+corners      pass
+drc          fail    11 rules on 138 of 690 windows, 520 of them M6.W.2
+power        pass
+ir           pass    VDD 0.73%, VSS 0.71% (estimate: SRAM power as specified)
+exceptions   pass
+constrained  pass
+clocks       fail    port skew 61.0 ps (at most 45.5 ps), 6 of 420 port registers;
+                     clock slew 622.6 ps at TT, 132 pins
+sdc          pass
+===========  ======  ===============================================================
+
+The own checks gave the following.
+
+============  ======  ==============================================================
+Check         Result  Figure
+============  ======  ==============================================================
+scan_shift    pass    8 of 8 chains shift a pattern through the routed netlist
+xprop         pass    control outputs known after reset
+figures       pass    47.0% of the core outside the macros; insertion 381.7 to
+                      710.1 ps (mean 458.4) at SS, skew 328.4 ps
+clock_layers  fail    577 trunk nets, 10,397 um on M5, 10,325 um on M6, 124 um on
+                      M7; 2,627 pieces (about 640 um) on M2 to M4 outside pin access.
+                      SLVT 8.19%
+============  ======  ==============================================================
+
+The routing check had not ended when this record was written, so the
+run has no verdict line and ``runs/signoff.csv`` was not written. It
+checks the routed database in strips, and its first five gave 151, 298,
+343, 794 and 664 markers before a second pass with other strips began.
+
+The structure and crossings misses were faults of the configuration.
+No register field above bit 15 is writable, so ``reg_wdata`` bits 31:16
+are now listed under ``[[allow]]`` with that reason, and the shift-mode
+crossing entry, which matched no crossing from ``reg_rst_n``, names
+``rst_n`` alone. ``signoff run --only structure,crossings`` on the same
+database then passed both, apart from the pending rows that they left
+empty, which were removed.
+
+The setup, slew and pulse-width misses all sit in the cost array and
+its clock nets, as the global route showed: the worst setup path starts
+at ``u_cost_array/g_current[1].census_row[58]`` and the worst pulse
+width and clock slew are at ``g_current[1].census_row[15]``, behind a
+leaf clock net that crosses column C4/C5. The hold misses are scan and
+data hops between cost array flops on different gated subtrees, whose
+clock nets took the same detours. The DRC markers of M6.W.2 repeat at
+the 5.4 um pitch of the power grid's M5 and M6 stripes, and the
+V7.M7.EN.1 markers sit on via stacks, so the grid's connection from M5
+to M8 is the first place to look. These have not been traced further.
+
 R4: placement with the fence
 ============================
 

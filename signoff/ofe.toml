@@ -47,6 +47,19 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ===============================================================
+# Structure
+# ===============================================================
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+          "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+          "reg_wdata[31]"]
+reason = "no register field above bit 15 is writable, so a write ignores reg_wdata bits 31:16"
+
+# ===============================================================
 # Port budgets outside the locked entries
 # ===============================================================
 # Scan ports run at the 10 ns shift clock. The tester's budget is 40% of
@@ -71,10 +84,13 @@ output_ns = [0.0, 2.5]
 # ===============================================================
 # Crossings
 # ===============================================================
+# In run R3 the command matched no crossing from reg_rst_n to the
+# shift-mode entry, and a name that matches nothing fails, so the entry
+# names rst_n alone.
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_n", "reg_rst_n"]
+from   = ["rst_n"]
 reason = "test mode takes each reset straight from its pin, and the tester holds it steady while the chains shift"
 
 [[crossing]]

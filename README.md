@@ -10,26 +10,31 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Placed block with its clock tree, run R2](runs/ofe_r2_cts.png)
+![Placed block at global route, run R4](runs/ofe_r4_grt.png)
 
-The picture shows the block of run R2 after its clock tree: refinement
-red, cost array green, census blue, seeds orange, tile control purple,
-input port cyan, output packer magenta, register port light green, SRAM
-macros dark grey.
+The picture shows the block of run R4 at global route: refinement red,
+cost array green, census blue, seeds orange, tile control purple, input
+port cyan, output packer magenta, register port light green, SRAM macros
+dark grey.
 
 ## Status
 
-The block is **not signed off**, and no whole sign-off run has given a
-verdict yet. Run R2 rebuilt the block from an empty build folder with
-the flow of commits 59c9fc4 to cbd3bf8: placement spread over the core,
-the clock tree with its port-register and second hold passes, and a
-global route without overflow. The router's first iteration took 98
-minutes and left 61,390 violations, and its second was stopped
-unfinished, so R2 has no routed database, GDS or sign-off verdict. Each
-figure names its run, whose commit and record are in `runs/README.rst`.
+The block is **not signed off**. Run R3 took R2's placement and clock
+tree through global and detailed routing, fill and GDS with the routing
+rules of commit a6e530e, and `tests/signoff.sh` (the second half of
+`make signoff`) ran on that database. Every check but routing gave
+its result before this landing, and eight failed: structure, crossings,
+lvs, electrical, slack, drc and clocks from the command, and the own
+clock-layer check. The structure and crossings misses were faults of the
+configuration and pass in a rerun of those two checks. Run R4 then
+placed the block again with the cost array fenced in band C (commit
+73bdcfb) and reached global route at -117.1 ps of setup WNS, against
+-527.4 ps for R3. R4 has not been routed yet, and the next pass starts
+from its global route. Each figure names its run, whose commit and
+record are in `runs/README.rst`.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 and R2 builds. From there on an RTL change needs a reason from a
+of R1 to R4 builds. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
 The following table gives the targets against the measured figures.
@@ -37,59 +42,55 @@ The following table gives the targets against the measured figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile | F4, bench `test=workload` |
-| Setup at SS, aged, with OCV | met | WNS -0.4 ps, TNS -0.7 ps after the tree and both hold passes, placement parasitics; WNS -899.4 ps, TNS -27,417 ps at global-route parasitics without repair | R2 |
-| Hold at SS and FF | met | WNS 0.0 ps after the second hold pass, placement parasitics; -108.2 ps at global-route parasitics | R2 |
-| Cells | about 50,000 | 119,226 at LANES = 5 (160,643 after the tree and both hold passes) | S3, R2 |
-| SLVT share | at most 32% of instances | 8.4% of the standard cells after the tree | R2 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52% | R2 |
-| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | insertion 408 to 588 ps (mean 485) at SS, 179 ps skew over all registers; port flops within 15 ps of the mean | R2 |
-| Max transition | 75 ps data, 45 ps clock | not measured on a routed database | |
-| Clock routing M5 to M7 | every clock net to the last buffer level | at global route the 577 nets above the leaf level run on M5 (7,473 guides), M6 (2,729) and M7 (31), with M1 to M4 guides only as via stacks at their 2,730 pins; routed wires not measured | R2 |
-| Static IR drop | at most 2% a rail | not measured | |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | F4 |
-| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on R1's global-route netlist | R1, R2 |
+| Setup at SS, aged, with OCV | met | WNS -633.1 ps, TNS -47.8 ns (367 endpoints) in mode func, extracted; R4 at global route -117.1 ps, TNS -1,810 ps | R3 sign-off, R4 |
+| Hold at SS and FF | met | -181.0 ps at SS, -191.3 ps at FF (840 endpoints), extracted; R4 at global route -36.4 ps | R3 sign-off, R4 |
+| Cells | about 50,000 | 119,226 at LANES = 5 (160,643 standard cells routed) | S3, R3 |
+| SLVT share | at most 32% of instances | 8.19% of the standard cells on the routed database | R3 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%; 47.0% of the core outside the macros routed | R3 |
+| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted: insertion 382 to 710 ps (mean 458) at SS, 328 ps skew; R4's tree 387 to 509 ps (mean 448), 121 ps skew at placement parasitics | R3, R4 |
+| Max transition | 75 ps data, 45 ps clock | 3,197 data pins over at SS (worst 1.123 ns); 132 clock pins over at TT (worst 623 ps) | R3 sign-off |
+| Clock routing M5 to M7 | every clock net to the last buffer level | 577 trunk nets: 10,397 um on M5, 10,325 um on M6, 124 um on M7; 2,627 pieces (about 640 um) on M2 to M4 outside pin access, so the clock-layer check fails | R3 |
+| Static IR drop | at most 2% a rail | VDD 0.73%, VSS 0.71%, an estimate (typical corner, SRAM power as the specification states it) | R3 sign-off |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | F4, R3 sign-off |
+| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R3 |
 
 ## Open items
 
-- Detailed routing, fill, GDS and `make signoff` (every check in modes
-  func and shift at SS, TT and FF, the scan shift simulation of the final
-  netlist, the four-state run, the clock-layer and Vt report and the
-  layout figures) have not finished. `signoff/pending` holds no rows yet,
-  because no whole sign-off run has given their figures.
-- The router's first iteration left 61,390 violations (R2): 16,117
-  rect-only (15,099 on M5), 14,353 end-of-line keep-out (11,202 on M2),
-  14,652 to recheck, 6,341 shorts, 6,057 metal spacing, 2,678
-  end-of-line, 1,156 cut spacing and 36 non-sufficient metal.
-- Detailed routing is held to two iterations for run time, and its
-  memory grows with the work done (47.8 GB peak in R2's first iteration
-  at 8 threads; R1 reached 46 GB at 80% at 12), so R2 routed with a swap
-  file.
-- The cost array lies on both sides of the ref census column C4/C5 in
-  the south (picture above), so its nets cross that column, and global
-  route detours them around it through the mid-height channel. One net
-  of 53 um span has 403 guide pieces, 95 fF and 2.6 ns of transition,
-  which costs 899 ps at global-route parasitics (R2). The plan puts the
-  cost array in band C alone. Repair on global-route parasitics is
-  skipped for run time.
-- The clock tree is the tree builder's, not the plan's trunk along the
-  mid-height channel. Its insertion delay (485 ps mean at SS in R2) and
-  skew (179 ps) are above the plan's figures. The tree builder still puts
-  a chain of delay buffers ahead of the ungated registers.
-- `s_axis_tready` was the worst setup path of R1 (-9.9 ps): it is gated
-  by the core reset through the reset fanout. On R2's tree database it
-  has 13.6 ps of slack and `m_axis_tvalid` 41.6 ps (SS, placement
-  parasitics), with the same path from the reset synchronizer, so it
-  stays the path to watch once wires are routed.
-- Part of the refinement unit lies in the north-east of band C, away
-  from its memories in the west (R2 placement).
+Every miss of R3's sign-off run stands in `signoff/pending` with its
+figure. The main ones follow.
+
+- Timing (R3): setup -633 ps and hold -191 ps, slew over 75 ps on 3,197
+  pins and clock slew over 45 ps on 132, all from the cost array split
+  across column C4/C5 in R2's placement. R4's fence removes the split
+  (-117.1 ps at global route), and its worst path is the census write
+  data to the far ref census macros, which repair on global-route
+  parasitics (still skipped) would buffer.
+- LVS (R3): 109 shorts, from the router's 2,529 violations left after
+  iteration 2 (of which 211 shorts). The router was held to three
+  iterations (0 to 2), which took 3 h 21 min at 12 threads.
+- DRC (R3): 11 rules that stock blocks do not break, on 138 of 690
+  windows. 520 markers of M6.W.2 (maximum width of M6) stand at the
+  power grid's 5.4 um pitch and 93 of V7.M7.EN.1 on via stacks, so the
+  grid's M5 to M8 connection is the first suspect; the rest are single
+  router leftovers.
+- Clock routing (R3): 2,627 pieces of trunk wire, about 640 um, run on
+  M2 to M4 outside the buffers' pin access, so the clock-layer check
+  fails. The tree is still the tree builder's, not the plan's trunk, and
+  its skew (121 ps in R4 at placement parasitics) is above the plan's.
+- The sign-off command's routing check had not ended at this landing,
+  so R3 has no verdict line. The router's own count is 2,529 violations.
+- Port skew (R3): 6 of 420 port registers lie 61 ps from the mean
+  against 45.5 ps.
+- The router's memory follows its progress, to a 47.6 GB peak in R3,
+  so `make route` needs a swap file on this machine.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
-- CI takes about 50 minutes (runs C4 and C5), against the aim of 20, most of it
-  in synthesis and timing-driven global placement.
+- CI takes about 50 minutes (runs C4 to C6), against the aim of 20, most
+  of it in synthesis and timing-driven global placement.
 - Five mutants survive the bench, each traced to behaviour that no port
-  shows (run F4). The bench holds at most 12 runs, so the second gap
-  pattern on the corner case was dropped when runs `resync` and `settings`
-  were added.
+  shows (runs F4 and R3). The bench holds at most 12 runs, so the second
+  gap pattern on the corner case was dropped when runs `resync` and
+  `settings` were added.
 
 ## Test command
 
