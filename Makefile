@@ -25,6 +25,7 @@ help:
 	@echo "eco          hold repair on the routed database, incremental reroute"
 	@echo "final        clock tree, routing and GDS (build/flow)"
 	@echo "signoff      the block to GDS, signoff run and own checks"
+	@echo "views        hand-off views of the routed block in build/views"
 	@echo "ci           the CI test command"
 
 # ===============================================================

@@ -189,3 +189,57 @@ floorplan-check: $(FLOW_CHECK_DB)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ===============================================================
+# Hand-off views
+# ===============================================================
+# Liberty of each corner in mode func, LEF, netlists, SPEF, GDS and the
+# SDC of both modes with the port delays resolved.
+FLOW_VIEWS = build/views
+
+FLOW_VIEW_ROLE_SS = slow
+FLOW_VIEW_ROLE_TT = typical
+FLOW_VIEW_ROLE_FF = fast
+FLOW_VIEW_LIBS_SS = $$(SLOW_LIB_FILES)
+FLOW_VIEW_LIBS_TT = $$(subst _SS_,_TT_,$$(SLOW_LIB_FILES))
+FLOW_VIEW_LIBS_FF = $$(FAST_LIB_FILES)
+
+# Liberty list of a corner, as the flow's settings give it
+flow-view-libs = $$($(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/flow/config.mk \
+                   --eval 'view-libs: ; @echo $(FLOW_VIEW_LIBS_$(1))' view-libs)
+
+FLOW_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OFE_FLOW_DIR=$(FLOW_ROOT)/flow \
+                OFE_VIEW_DIR=$(FLOW_VIEWS) OFE_VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+                OFE_VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+                openroad -no_splash -threads 2 -exit $(FLOW_ROOT)/flow/views.tcl
+
+$(FLOW_VIEWS)/ofe_%.lib: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(OFE_FUNC_SDC)
+	mkdir -p $(FLOW_VIEWS)
+	rm -f $@
+	grep -v '^set_driving_cell' $(OFE_FUNC_SDC) > $(FLOW_VIEWS)/model_$*.sdc
+	libs="$(call flow-view-libs,$*)"; test -n "$$libs" && \
+	OFE_VIEW_KIND=liberty OFE_VIEW_CORNER=$* OFE_VIEW_LIBS="$$libs" \
+	OFE_VIEW_SDC=$(FLOW_VIEWS)/model_$*.sdc SIGNOFF_ROLE=$(FLOW_VIEW_ROLE_$*) \
+	$(FLOW_VIEW_RUN) > $(FLOW_VIEWS)/ofe_$*.log 2>&1
+	test -s $@
+
+$(FLOW_VIEWS)/ofe_%.sdc: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/constraints/ofe_%.sdc
+	mkdir -p $(FLOW_VIEWS)
+	rm -f $@
+	libs="$(call flow-view-libs,SS)"; test -n "$$libs" && \
+	OFE_VIEW_KIND=sdc OFE_VIEW_MODE=$* OFE_VIEW_LIBS="$$libs" \
+	OFE_VIEW_SDC=$(FLOW_ROOT)/constraints/ofe_$*.sdc SIGNOFF_ROLE=slow \
+	$(FLOW_VIEW_RUN) > $(FLOW_VIEWS)/sdc_$*.log 2>&1
+	test -s $@
+
+$(FLOW_VIEWS)/ofe.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_VIEWS)
+	cp $< $@
+
+$(FLOW_VIEWS)/ofe.spef: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.spef $@
+
+.PHONY: views
+views: $(addprefix $(FLOW_VIEWS)/,ofe_SS.lib ofe_TT.lib ofe_FF.lib ofe_func.sdc ofe_shift.sdc ofe.gds ofe.spef)
+	test -s $(FLOW_VIEWS)/ofe.lef -a -s $(FLOW_VIEWS)/ofe.v -a -s $(FLOW_VIEWS)/ofe.pg.v
