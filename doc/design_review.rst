@@ -88,7 +88,7 @@ plusargs (``test=NAME``).
      - Bench run ``test_mode``. ``signoff run --early`` on the placed
        database of commit 054b549 passes constrained (19 items), exceptions
        (3) and sdc (23), with ``test_mode`` under case analysis in both
-       modes. In run R4's ``make signoff`` on the routed netlist,
+       modes. In runs R4 and R8, ``make signoff`` on the routed netlist,
        structure (with ``reg_wdata`` bits 31:16 listed as unread, since
        no register field above bit 15 is writable), constrained,
        exceptions and sdc pass.
@@ -107,8 +107,10 @@ plusargs (``test=NAME``).
        transitions.
      - The grade's own check. The sdc derate items of ``signoff run
        --early`` on the placed database of commit 054b549 pass in both
-       modes at SS, TT and FF. In run R4's ``make signoff`` on the
-       routed block, sdc (23 items) and corners (11) pass.
+       modes at SS, TT and FF. In runs R4 and R8, ``make signoff`` on
+       the routed block, sdc (23 items) and corners (11) pass. In R8
+       hold is met at SS (+23.0 ps), TT and FF (+1.2 ps) with the
+       aging derate on late paths only.
    * - DR-11
      - The census and the tile control do not fit their first estimates, and
        the adder trees may need buffers.
@@ -123,7 +125,9 @@ plusargs (``test=NAME``).
        fails on an unrouted database and on one with a trunk stub on M2. On
        run R4's routed database it fails on 2,184 trunk pieces on M2 to
        M4 outside the buffers' pin access (783 um of trunk wire below
-       M5, 281 um of it pin access), which is open.
+       M5, 281 um of it pin access), and on R8's on 2,346 pieces (860 um
+       below M5, 278 um of it pin access, against 17,384 um on M5 to
+       M7), which is open.
    * - DR-13
      - The size limit of 100,000 cells lets synthesis hold up to 150,000.
      - not taken

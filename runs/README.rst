@@ -64,6 +64,8 @@ R6b  ac20c52  ECO route 0, 30%     n/a       n/a        n/a   n/a       1.57M   
 R6c  fa0f88e  ECO route 0          +4.0      0          -2    n/a       1,527     964,466 um wire      ``r6_eco.rst``
 R6c  fa0f88e  final stage          n/a       n/a        n/a   n/a       n/a       grid check failed    ``r6_eco.rst``
 R7   5686050  ECO repair           +4.0      0          -10   n/a       n/a       placement failed     ``r6_eco.rst``
+R8   b4cc8aa  ECO route 0          +4.0      0          -2    n/a       1,527     964,466 um wire      ``r6_eco.rst``
+R8   b3d7be2  sign-off, extracted  +4.0      0          +1.2  n/a       4 rules   44.8% of free core   ``r8_signoff.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

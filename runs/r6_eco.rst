@@ -156,5 +156,4 @@ Not run
 =======
 
 The GDS, the sign-off run and the project's own checks of R6c and R7
-did not run. R8 was in its reroute when this record was written. The
-sign-off figures in the README and ``signoff/pending`` are still R4's.
+did not run. Those of R8 are recorded in ``r8_signoff.rst``.
