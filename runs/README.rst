@@ -66,6 +66,9 @@ R6c  fa0f88e  final stage          n/a       n/a        n/a   n/a       n/a     
 R7   5686050  ECO repair           +4.0      0          -10   n/a       n/a       placement failed     ``r6_eco.rst``
 R8   b4cc8aa  ECO route 0          +4.0      0          -2    n/a       1,527     964,466 um wire      ``r6_eco.rst``
 R8   b3d7be2  sign-off, extracted  +4.0      0          +1.2  n/a       4 rules   44.8% of free core   ``r8_signoff.rst``
+R9a  b3d7be2  ECO repair           -14.2     -41.9      +0.3  n/a       n/a       314 cells changed    ``r9_eco.rst``
+R9b  e53071c  ECO repair           +4.0      0          +0.3  n/a       n/a       51 slew pins         ``r9_eco.rst``
+R9b  e53071c  ECO route 0          +4.0      0          -2.5  n/a       2,598     964,344 um wire      ``r9_eco.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -87,6 +90,11 @@ not committed. R6a differs from fa0f88e in its repair (slew, setup and
 hold with 10 ps of margin, as in R5), in its reroute of two passes and
 in extracting in the ECO session, R6b only in the last
 (``r6_eco.rst``).
+
+Run R9a ran on the tree of b3d7be2 with R5's slew and setup repair put
+back into the ECO script, uncommitted. R9b's repair ran on the script of
+e53071c before its title line was reworded, which changes no command
+(``r9_eco.rst``).
 
 The following table gives the function runs (``signoff run --only``).
 
@@ -113,4 +121,5 @@ C12    deaecb9  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minute
 C13    fa0f88e  .ci/run on a clean clone         9 passed, 0 failed, 39.7 minutes beside R6c          ``r6_eco.rst``
 C14    5350a05  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minutes beside R7 and R8    ``r6_eco.rst``
 C15    2cede7c  .ci/run on a clean clone         9 passed, 0 failed, 64.8 minutes beside R8's reroute  ``r6_eco.rst``
+C16    bccff51  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R9            ``r9_eco.rst``
 =====  =======  ===============================  ====================================================  ========================

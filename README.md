@@ -65,9 +65,12 @@ figure. The main ones follow.
 - Data transition (R8): 202 pins over 75 ps at SS. The worst are the
   loads of `test_mode`, a port net with no buffer across the die; the
   rest are inputs of placement buffers in `u_ref_census_5` and
-  `u_cost_array`, SRAM write data and ECO hold buffers. The ECO repairs
-  hold alone, because the slew and setup repair of R5 ended setup at
-  -14.2 ps on estimated wires.
+  `u_cost_array`, SRAM write data and ECO hold buffers. R8's ECO
+  repairs hold alone. Run R9 adds a slew repair that leaves the nets of
+  paths within 75 ps of the setup limit alone, which kept setup at
+  +4.0 ps and left 56 pins over, but one router pass then left 2,598
+  violations with 589 shorts against R8's 1,527 and 157, so R9b's
+  database was not taken (`runs/r9_eco.rst`).
 - Clock tree (R8): 117 ps skew and 427 ps mean insertion at SS against
   30 ps and about 300 ps, mostly from the tree builder's balancing of
   the 125 gated subtrees with delay chains. 24 clock pins exceed 45 ps
