@@ -63,8 +63,8 @@ Every miss of R8's sign-off run stands in `signoff/pending` with its
 figure. The main ones follow.
 
 - Data transition (R8): 202 pins over 75 ps at SS. The worst are the
-  loads of `test_mode`, a port net with no buffer across the die; the
-  rest are inputs of placement buffers in `u_ref_census_5` and
+  loads of `test_mode`, a port net that crosses the die without a
+  buffer. The rest are inputs of placement buffers in `u_ref_census_5` and
   `u_cost_array`, SRAM write data and ECO hold buffers. R8's ECO
   repairs hold alone. Run R9 adds a slew repair that leaves the nets of
   paths within 75 ps of the setup limit alone, which kept setup at
