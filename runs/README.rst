@@ -69,6 +69,7 @@ R8   b3d7be2  sign-off, extracted  +4.0      0          +1.2  n/a       4 rules 
 R9a  b3d7be2  ECO repair           -14.2     -41.9      +0.3  n/a       n/a       314 cells changed    ``r9_eco.rst``
 R9b  e53071c  ECO repair           +4.0      0          +0.3  n/a       n/a       51 slew pins         ``r9_eco.rst``
 R9b  e53071c  ECO route 0          +4.0      0          -2.5  n/a       2,598     964,344 um wire      ``r9_eco.rst``
+R9c  a4e547f  ECO route 1          n/a       n/a        n/a   n/a       1,490     stopped in pass 2    ``r9_eco.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -93,7 +94,8 @@ in extracting in the ECO session, R6b only in the last
 
 Run R9a ran on the tree of b3d7be2 with R5's slew and setup repair put
 back into the ECO script, uncommitted. R9b's repair ran on the script of
-e53071c before its title line was reworded, which changes no command
+e53071c before its title line was reworded, which changes no command.
+Commits e53071c and a4e547f are not in the history of ``main``
 (``r9_eco.rst``).
 
 The following table gives the function runs (``signoff run --only``).

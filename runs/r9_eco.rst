@@ -76,13 +76,39 @@ All                    1,527   2,598
 Slew fell from 202 to 56 pins on the flow's own extraction, but shorts
 are LVS faults, so R9b is not a better database than R8. It went no
 further than the routed database. Commit a4e547f gives the ECO reroute
-three passes, of which the later ones visit only the workers with
-violations (R9c).
+three passes (R9c).
 
 Reroute in three passes
 =======================
 
-R9c was in its reroute when this record was written.
+R9c rerouted R9b's repaired database with three passes. The first pass
+repeated R9b's (2,598 violations in 55 minutes), and the second took
+the count below R8's in 53 minutes::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1490.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_seed/g_coarse\[3\].seeds\[44\]$_DFF_P_/D does not have access point
+    Error: eco_route.tcl, 36 DRT-1231
+
+Nine minutes into the third pass the router stopped on a flop's D pin
+without an access point, and the session ended before it wrote a
+database, so R9c left no routed result and no breakdown of its 1,490
+violations. Whether the pin's net was among the ECO's changed nets was
+not checked. The next reroute should clear the wires of such a net and
+route again when the router stops on DRT-1231, or write the database
+after each pass.
+
+Outcome
+=======
+
+R8 stays the signed-off database, and the ECO script of ``main`` stays
+R8's. The guarded slew repair (e53071c) and the three-pass reroute
+(a4e547f) are not in the history of ``main``. The guard takes the nets
+of the worst path to each endpoint within 75 ps of the setup limit
+(``find_timing_paths -slack_max 75 -endpoint_path_count 1
+-group_path_count 5000``), sets them dont-touch for ``repair_design``
+and releases them before the setup and hold repair.
 
 Continuous integration
 ======================

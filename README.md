@@ -69,8 +69,11 @@ figure. The main ones follow.
   repairs hold alone. Run R9 adds a slew repair that leaves the nets of
   paths within 75 ps of the setup limit alone, which kept setup at
   +4.0 ps and left 56 pins over, but one router pass then left 2,598
-  violations with 589 shorts against R8's 1,527 and 157, so R9b's
-  database was not taken (`runs/r9_eco.rst`).
+  violations with 589 shorts against R8's 1,527 and 157. With three
+  passes (R9c) the second pass brought the count to 1,490, and the
+  third stopped on a pin without an access point (DRT-1231) before any
+  database was written. R8 stays the signed-off database
+  (`runs/r9_eco.rst`).
 - Clock tree (R8): 117 ps skew and 427 ps mean insertion at SS against
   30 ps and about 300 ps, mostly from the tree builder's balancing of
   the 125 gated subtrees with delay chains. 24 clock pins exceed 45 ps
