@@ -128,7 +128,9 @@ stops unless memory and swap together reach 64 GB.
 `build/views`: the Liberty model of each corner (SS, TT and FF, mode
 func, each from a session of its own), the LEF abstract, the netlist
 with and without supply pins, the SPEF, the GDS and the SDC of both
-modes with the port delays resolved.
+modes with the port delays resolved. The written SDC carries the slow
+corner's derates, aging included, and run R8's views took about 6
+minutes.
 
 Other targets: `make bench` (the function checks alone), `make xprop`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make
