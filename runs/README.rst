@@ -124,4 +124,5 @@ C13    fa0f88e  .ci/run on a clean clone         9 passed, 0 failed, 39.7 minute
 C14    5350a05  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minutes beside R7 and R8    ``r6_eco.rst``
 C15    2cede7c  .ci/run on a clean clone         9 passed, 0 failed, 64.8 minutes beside R8's reroute  ``r6_eco.rst``
 C16    bccff51  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R9            ``r9_eco.rst``
+C17    ffa6c1a  .ci/run on a clean clone         9 passed, 0 failed, 33.0 minutes                      ``r9_eco.rst``
 =====  =======  ===============================  ====================================================  ========================

@@ -114,4 +114,5 @@ Continuous integration
 ======================
 
 CI run C16 on bccff51 passed all 9 steps in 40.2 minutes, beside R9b's
-reroute.
+reroute, and C17 on ffa6c1a, with the records of R9, in 33.0 minutes
+alone.
