@@ -70,6 +70,10 @@ R9a  b3d7be2  ECO repair           -14.2     -41.9      +0.3  n/a       n/a     
 R9b  e53071c  ECO repair           +4.0      0          +0.3  n/a       n/a       51 slew pins         ``r9_eco.rst``
 R9b  e53071c  ECO route 0          +4.0      0          -2.5  n/a       2,598     964,344 um wire      ``r9_eco.rst``
 R9c  a4e547f  ECO route 1          n/a       n/a        n/a   n/a       1,490     stopped in pass 2    ``r9_eco.rst``
+R10  69f9d84  global route         n/a       n/a        n/a   0         n/a       1,209,455 um wire    ``r10_signoff.rst``
+R10  69f9d84  detailed route 2     n/a       n/a        n/a   n/a       1,884     1 h 50 min           ``r10_signoff.rst``
+R10  69f9d84  ECO route 0          n/a       n/a        n/a   n/a       1,527     42 min               ``r10_signoff.rst``
+R10  69f9d84  sign-off, extracted  met       0          met   n/a       4 rules   44.8% of free core   ``r10_signoff.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -97,6 +101,10 @@ back into the ECO script, uncommitted. R9b's repair ran on the script of
 e53071c before its title line was reworded, which changes no command.
 Commits e53071c and a4e547f are not in the history of ``main``
 (``r9_eco.rst``).
+
+Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
+its router counts, wire lengths and sign-off figures equal those of R5
+and R8 (``r10_signoff.rst``).
 
 The following table gives the function runs (``signoff run --only``).
 

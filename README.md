@@ -28,6 +28,12 @@ the clock-layer check fails. Setup and hold are met in both modes at
 SS, TT and FF. Every figure below names its run, whose commit and
 record are in `runs/README.rst`.
 
+Run R10 then ran `make signoff` on a clean checkout of 69f9d84 with an
+empty build folder, at 12 threads. It rebuilt every stage from synthesis
+to GDS in 3 h 55 min. Its router counts and wire lengths equal R5's,
+and its layout figures and verdict R8's (`runs/r10_signoff.rst`), so
+R8's database and GDS can be rebuilt from the committed files alone.
+
 R8 is the routed database of run R5 (a clean rebuild of f0f3384 from
 synthesis, `runs/r5_route.rst`) with the post-route ECO of b4cc8aa,
 which added 56 hold cells, rerouted their 144 nets in one pass and set
