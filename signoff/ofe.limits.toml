@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# Size bar: twice the first estimate of about 50,000 cells; synthesis
+# may hold up to 1.5 times this.
 cells = 100000
 
 [[corner]]
@@ -67,3 +69,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2048
+
+# Outline: a 1.3:1 rectangle at 52% starting utilization of the
+# synthesized cells, fixed with the RTL (core 291.7 x 224.4 um, die
+# 296.0 x 228.7 um with the core inset).
+[[goal]]
+figure = "die_area_um2"
+max = 67700
