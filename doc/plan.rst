@@ -23,7 +23,8 @@ works on tile N-1.
 
 The engine must complete one tile in 2,048 cycles on average, or two cycles
 a pixel. An 8 MP frame has 8,160 + 2,040 + 510 = 10,710 tiles over three
-levels, which at 30 fps and 1.1 GHz is a load of 59.8%.
+levels, which at 30 fps and 1.1 GHz is a load of 59.8% at 2,048 cycles a
+tile. At the measured tile periods the load is 48.9% (section Load).
 
 Coordinates and windows
 =======================
@@ -256,6 +257,90 @@ Three interlocks keep the stages apart.
 A load also waits until the search of the previous tile has ended, because
 the census memories are single-buffered.
 
+Load
+====
+
+One engine serves one camera, so its load is the share of its cycles that
+one camera's frames take at 30 fps. The 8 MP frame is taken as 3840 x 2160
+pixels, the size whose 120 x 68 tiles give the 8,160 tiles of level 0 in
+section Design. Each coarser level halves the width and the height. A level
+of W x H pixels has ceil(W / 32) x ceil(H / 32) tiles, because the host
+replicates the pixels outside the image, so a part tile costs as much as a
+whole one. The census apron and the reference stripes add beats to a tile
+but no tiles. Every tile row begins with a row start, which carries all
+three stripes.
+
+The following table gives the tiles and stream beats of one frame. A tile
+has 357 input beats, or 789 at a row start, and 512 output beats.
+
+=====  ===========  =========  ======  ==========  ===========  ============
+Level  Pixels       Tile grid  Tiles   Row starts  Input beats  Output beats
+=====  ===========  =========  ======  ==========  ===========  ============
+0      3840 x 2160  120 x 68   8,160   68          2,942,496    4,177,920
+1      1920 x 1080  60 x 34    2,040   34          742,968      1,044,480
+2      960 x 540    30 x 17    510     17          189,414      261,120
+all                            10,710  119         3,874,878    5,483,520
+=====  ===========  =========  ======  ==========  ===========  ============
+
+At 30 fps the input stream is busy in 10.6% of the cycles and the output
+stream in 15.0%.
+
+The tile periods are measured by the workload run of the bench, which sends
+two tile rows of six tiles with the input always valid and the output
+always ready, and prints the interval between the completions of successive
+tiles. Run F4 gives the mean of its 11 intervals, 1,766.5 cycles. The F4
+record lists only the mean, so the intervals below were read from the same
+run repeated on the frozen RTL, which gave the same mean. The following
+table gives them, tile 6 being the start of the second row.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Tile    1      2      3      4      5      6      7      8      9      10     11
+Cycles  1,660  1,660  1,661  1,679  1,609  2,894  1,660  1,660  1,660  1,673  1,616
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The steady period is 1,660 cycles. A row start takes 2,894 cycles, or 1,234
+more. Its two extra stripes take 720 of them (section Tile schedule), and
+the rest is the wait for pass 1 of the previous row's last tile, because a
+row start waits for every earlier pass 1. The row start therefore costs
+more than twice the 560 cycles estimated in the design review. The last
+two tiles of a row take 3,288 and 3,289 cycles together, less than two
+steady periods, so counting every tile but the row starts at 1,660 cycles
+overstates the load slightly.
+
+One frame then takes 10,710 x 1,660 + 119 x 1,234 = 17,925,446 cycles, a
+mean of 1,673.7 cycles a tile, or 16.3 ms of the 33.3 ms between frames.
+The load is the frame's cycles times 30 divided by 1.1 x 10^9. The
+following table gives it at the measured periods and at the budget of
+2,048 cycles a tile.
+
+===================================================  ==========  ===========  =====
+Tile periods                                         Mean of a   Cycles of a  Load
+                                                     tile        frame
+===================================================  ==========  ===========  =====
+measured, 1,660 and 2,894 at a row start (F4)        1,673.7     17,925,446   48.9%
+F4 workload mean, 1,766.5 for every tile             1,766.5     18,919,215   51.6%
+budget, 2,048 on average with the row starts         2,048.0     21,934,080   59.8%
+budget, 2,048 steady and the measured row starts     2,061.7     22,080,926   60.2%
+===================================================  ==========  ===========  =====
+
+At the measured periods one engine carries its camera at 48.9% load, 11.1
+points under the 60% of the requirements. The tile periods could grow by
+22.7%, to a mean of 2,054 cycles a tile, before the load reached 60%. The
+workload mean alone gives 51.6%, because the workload has a row start in
+every 11 tiles and a frame has 119 in 10,710. For the same reason a
+workload mean within 2,048 cycles, which the bench checks, keeps the
+frame's mean within 2,048 too.
+
+At the budget the load is 59.8% only when the 2,048 cycles are read as the
+mean over all tiles, row starts included. A steady period of 2,048 cycles
+with the measured row starts on top gives 60.2%. The budget itself thus
+leaves no margin, and the margin lies in the measured period.
+
+These figures hold while the stream fabric keeps the input valid and the
+output ready, as in the workload, since a stalled stream lengthens the
+period. A 3264 x 2448 sensor, also 8 MP, gives 10,363 tiles in 136 tile
+rows and a load of 47.4% at the measured periods.
+
 Memories
 ========
 
@@ -352,6 +437,10 @@ Wrappers        ``ofe_sram_256x128``,                              SRAM, clock g
                 ``ofe_sram_256x64``, ``ofe_icg``,
                 ``ofe_sync``
 ==============  =========================================  ======  ==================================================================
+
+These are the first estimates, about 50,000 cells in all. At LANES = 5 the
+block synthesizes to about 120,000 cells (119,226 in run S3) with the
+function unchanged, and the run records give the count of each unit.
 
 Unit interfaces
 ---------------
