@@ -324,17 +324,17 @@ budget, 2,048 steady and the measured row starts     2,061.7     22,080,926   60
 ===================================================  ==========  ===========  =====
 
 At the measured periods one engine carries its camera at 48.9% load, 11.1
-points under the 60% of the requirements. The tile periods could grow by
+points under the bar of 60%. The tile periods could grow by
 22.7%, to a mean of 2,054 cycles a tile, before the load reached 60%. The
-workload mean alone gives 51.6%, because the workload has a row start in
-every 11 tiles and a frame has 119 in 10,710. For the same reason a
+workload mean alone gives 51.6%, because the workload has one row start in
+its 11 intervals and a frame has 119 in 10,710. For the same reason a
 workload mean within 2,048 cycles, which the bench checks, keeps the
 frame's mean within 2,048 too.
 
 At the budget the load is 59.8% only when the 2,048 cycles are read as the
 mean over all tiles, row starts included. A steady period of 2,048 cycles
 with the measured row starts on top gives 60.2%. The budget itself thus
-leaves no margin, and the margin lies in the measured period.
+leaves at most 0.2 points, and the margin lies in the measured period.
 
 These figures hold while the stream fabric keeps the input valid and the
 output ready, as in the workload, since a stalled stream lengthens the
