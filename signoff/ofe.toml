@@ -107,3 +107,29 @@ reason = "four-phase request and acknowledge levels of the register port, each i
 scheme = "qualified"
 from   = ["reg_we", "reg_addr", "reg_wdata", "u_reg_port.read_hold"]
 reason = "held under the four-phase handshake: the core takes them only under the synchronized request, and reg_clk takes the read data only under the synchronized acknowledge"
+
+# ===============================================================
+# Faults of the own checks
+# ===============================================================
+# Each entry plants one bad input in a copy of the project and its
+# build. They run with --release only.
+[[fault]]
+name    = "grade_faster_arc"
+build   = "python3 tests/faults/faster_arc.py --lib build/grade/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib --cell BUFx12f_ASAP7_75t_L"
+command = "make --no-print-directory grade-check"
+says    = "entries faster than the kit"
+release = true
+
+[[fault]]
+name    = "cases_bit_flip"
+patch   = "tests/faults/case_bit_flip.patch"
+command = "make --no-print-directory cases-check"
+says    = "1 case files differ"
+release = true
+
+[[fault]]
+name    = "xprop_tlast_no_reset"
+patch   = "tests/faults/tlast_no_reset.patch"
+command = "make --no-print-directory xprop"
+says    = "xprop m_axis_tlast: unknown"
+release = true
