@@ -133,3 +133,31 @@ patch   = "tests/faults/tlast_no_reset.patch"
 command = "make --no-print-directory xprop"
 says    = "xprop m_axis_tlast: unknown"
 release = true
+
+# The layout faults damage the copy's own databases. make is told to
+# take the placed database as it is, so that the copy is not rebuilt.
+[[fault]]
+name    = "floorplan_macro_moved"
+needs   = ["build/flow/results/3_3_place_gp.odb", "build/flow/results/1_synth.odb"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/move_macro.py --odb build/flow/results/3_3_place_gp.odb --wrapper u_ref_census_3 --dy 10"
+command = "make --no-print-directory -o build/flow/results/3_3_place_gp.odb floorplan-check FLOW_CHECK_DB=build/flow/results/3_3_place_gp.odb"
+says    = "FAIL  u_ref_census_3 C5 MY south"
+release = true
+
+# The clock-layer fault is judged only where the report passes without
+# it, so it stays in error while clock_layers is pending.
+[[fault]]
+name    = "clock_trunk_on_m4"
+needs   = ["build/flow/results/6_final.odb"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/clock_detour.py --odb build/flow/results/6_final.odb --port clk --layer M4"
+command = "openroad -no_splash -threads 2 -exit -python flow/clock_report.py --odb build/flow/results/6_final.odb --out build/clock_layers.txt"
+says    = "trunk wire pieces lie outside M5 to M7 beyond pin access"
+release = true
+
+[[fault]]
+name    = "scan_flop_skipped"
+needs   = ["build/flow/results/6_final.odb", "build/flow/reports/scan_chains.txt"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/break_scan_chain.py --odb build/flow/results/6_final.odb --chain 3 --position 100"
+command = "bash tests/scan/run.sh build/flow/results/6_final.odb build/flow/reports/scan_chains.txt build/scan"
+says    = "FAIL  scan chain 3"
+release = true
