@@ -115,6 +115,7 @@ reason = "held under the four-phase handshake: the core takes them only under th
 # build. They run with --release only.
 [[fault]]
 name    = "grade_faster_arc"
+needs   = ["build/grade/*.lib"]
 build   = "python3 tests/faults/faster_arc.py --lib build/grade/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib --cell BUFx12f_ASAP7_75t_L"
 command = "make --no-print-directory grade-check"
 says    = "entries faster than the kit"
