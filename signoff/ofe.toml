@@ -107,3 +107,58 @@ reason = "four-phase request and acknowledge levels of the register port, each i
 scheme = "qualified"
 from   = ["reg_we", "reg_addr", "reg_wdata", "u_reg_port.read_hold"]
 reason = "held under the four-phase handshake: the core takes them only under the synchronized request, and reg_clk takes the read data only under the synchronized acknowledge"
+
+# ===============================================================
+# Faults of the own checks
+# ===============================================================
+# Each entry plants one bad input in a copy of the project and its
+# build. They run with --release only.
+[[fault]]
+name    = "grade_faster_arc"
+needs   = ["build/grade/*.lib"]
+build   = "python3 tests/faults/faster_arc.py --lib build/grade/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib --cell BUFx12f_ASAP7_75t_L"
+command = "make --no-print-directory grade-check"
+says    = "entries faster than the kit"
+release = true
+
+[[fault]]
+name    = "cases_bit_flip"
+patch   = "tests/faults/case_bit_flip.patch"
+command = "make --no-print-directory cases-check"
+says    = "1 case files differ"
+release = true
+
+[[fault]]
+name    = "xprop_tlast_no_reset"
+patch   = "tests/faults/tlast_no_reset.patch"
+command = "make --no-print-directory xprop"
+says    = "xprop m_axis_tlast: unknown"
+release = true
+
+# The layout faults damage the copy's own databases. make is told to
+# take the placed database as it is, so that the copy is not rebuilt.
+[[fault]]
+name    = "floorplan_macro_moved"
+needs   = ["build/flow/results/3_3_place_gp.odb", "build/flow/results/1_synth.odb"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/move_macro.py --odb build/flow/results/3_3_place_gp.odb --wrapper u_ref_census_3 --dy 10"
+command = "make --no-print-directory -o build/flow/results/3_3_place_gp.odb floorplan-check FLOW_CHECK_DB=build/flow/results/3_3_place_gp.odb"
+says    = "FAIL  u_ref_census_3 C5 MY south"
+release = true
+
+# The clock-layer fault is judged only where the report passes without
+# it, so it stays in error while clock_layers is pending.
+[[fault]]
+name    = "clock_trunk_on_m4"
+needs   = ["build/flow/results/6_final.odb"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/clock_detour.py --odb build/flow/results/6_final.odb --port clk --layer M4"
+command = "openroad -no_splash -threads 2 -exit -python flow/clock_report.py --odb build/flow/results/6_final.odb --out build/clock_layers.txt"
+says    = "trunk wire pieces lie outside M5 to M7 beyond pin access"
+release = true
+
+[[fault]]
+name    = "scan_flop_skipped"
+needs   = ["build/flow/results/6_final.odb", "build/flow/reports/scan_chains.txt"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/break_scan_chain.py --odb build/flow/results/6_final.odb --chain 3 --position 100"
+command = "bash tests/scan/run.sh build/flow/results/6_final.odb build/flow/reports/scan_chains.txt build/scan"
+says    = "FAIL  scan chain 3"
+release = true
