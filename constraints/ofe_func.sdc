@@ -14,19 +14,28 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ===============================================================
 # Mode
 # ===============================================================
-# Scan shift is off, so every scan flop captures its D input. The flow
-# sets OFE_FLOW_SCAN_FREE to leave scan_en free, so that the scan input
-# paths get their hold repair along with the functional ones. scan_en is
-# then timed as a tester input with 40% of the period, like the scan pins.
+# Scan shift and test mode are off, so every scan flop captures its D
+# input, resets come from their synchronizers, and the stream and
+# register handshakes are live. The flow sets OFE_FLOW_SCAN_FREE to
+# leave scan_en and test_mode free. A net that a case analysis holds
+# constant is never buffered or repaired, and test_mode crosses the die
+# to every reset bypass. scan_en also gets its hold repair on the scan
+# input paths. Both are then timed as tester inputs with 40% of the
+# period, like the scan pins, and bound in the flow by scan_enable.tcl.
 if {![info exists ::env(OFE_FLOW_SCAN_FREE)]} {
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-    set_input_delay -clock clk -max [expr {0.4 * 909}] [get_ports scan_en]
-    set_input_delay -clock clk -min 0                  [get_ports scan_en]
+    set_input_delay -clock clk -max [expr {0.4 * 909}] [get_ports {scan_en test_mode}]
+    set_input_delay -clock clk -min 0                  [get_ports {scan_en test_mode}]
+
+    # With no case analysis left, OpenSTA stops propagating the tie
+    # cells' constants, and the scan flops of the constant top bits of
+    # the cost lanes' row chains read as unconstrained endpoints.
+    set tie_low [get_cells -quiet -hierarchical -filter "ref_name =~ TIELO*"]
+    if {[llength $tie_low] > 0} {
+        set_case_analysis 0 [get_pins -of_objects $tie_low -filter "direction == output"]
+    }
 }
-# Test mode is off, so resets come from their synchronizers and the
-# stream and register handshakes are live.
-set_case_analysis 0 [get_ports test_mode]
 
 # ===============================================================
 # Port environment

@@ -120,7 +120,10 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(FLOW_OPENROAD) -python $(FLOW_ROOT)/flow/cells_by_unit.py $(abspath $@) $(abspath $(FLOW_REPORTS))/cells_by_unit.txt
 
+# The floorplan loads the copy of the SDC that synthesis made, which a
+# change to the SDC alone would leave stale, so it is renewed first.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	cp $(OFE_FUNC_SDC) $(FLOW_RESULTS)/1_synth.sdc
 	$(FLOW_ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global.sha
