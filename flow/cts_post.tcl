@@ -96,6 +96,124 @@ foreach {name root_name} $::ofe_sram_clocks {
     $name [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
 }
 
+# ===============================================================
+# Spread leaves
+# ===============================================================
+# The tree builder can hang registers that lie in two places on one leaf
+# buffer. On run R11's trial tree, each g_fetch_cur gate's leaves drove
+# six registers over 54 um, with 74 ps of clock transition at SS. A leaf
+# whose registers span more than 25 um is split at the widest gap along
+# its longer side, and the far part gets a copy of the leaf buffer,
+# driven from the same net and placed at that part's centre. Every
+# register keeps its number of stages, so the balance is kept.
+set ::ofe_leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
+
+proc ofe_split_leaf { net } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    # The tree builder's dummy loads go with their part
+    if { ![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]
+         && ![string match clkload* [[$iterm getInst] getName]] } {
+      return 0
+    }
+    set box [$iterm getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { max($width, $height) <= $::ofe_leaf_span } {
+    return 0
+  }
+
+  # Widest gap along the longer side
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for { set i 1 } { $i < [llength $loads] } { incr i } {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near [lrange $loads 0 [expr {$cut - 1}]]
+  set far [lrange $loads $cut end]
+
+  # Copy of the leaf buffer for the far part
+  set leaf_buffer [$driver getInst]
+  set input_net ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input_net [$iterm getNet]
+    }
+  }
+  incr ::ofe_split_count
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_split_$::ofe_split_count"]
+  set far_net [odb::dbNet_create $block "clknet_split_$::ofe_split_count"]
+  $far_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $far_net
+    }
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+
+  # Each buffer at the centre of its part
+  foreach {inst part} [list $leaf_buffer $near $buffer $far] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {1 + [ofe_split_leaf $net] + [ofe_split_leaf $far_net]}]
+}
+
+set ::ofe_split_count 0
+set leaf_nets {}
+set pending [lmap port {clk reg_clk} { [$block findBTerm $port] getNet }]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend leaf_nets $net
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set split_leaves 0
+foreach net $leaf_nets {
+  if { [ofe_split_leaf $net] > 0 } {
+    incr split_leaves
+  }
+}
+utl::report "Spread leaves split: $split_leaves, leaf buffer copies: $::ofe_split_count"
+
 # Long clock wires
 # Clock wires over 70 um get repeaters, which keeps the SRAM leaf nets
 # and the spread branches of the ungated tree within the transition

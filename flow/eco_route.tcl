@@ -26,11 +26,12 @@ foreach net [$block getNets] {
 }
 utl::report "ECO nets to route: $unrouted"
 
-# One pass only. Each pass visits every worker of the block whatever
-# the number of nets to route, and took 50 minutes in run R6.
+# The router runs to its own end here too, since the routed block it
+# starts from is clean and every later pass visits only the workers
+# that hold a violation.
 if { $unrouted > 0 } {
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 0 -verbose 1
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 }
 if { ![design_is_routed] } {
   error "Nets left unrouted after the ECO route."
