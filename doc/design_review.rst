@@ -54,8 +54,12 @@ plusargs (``test=NAME``).
      - serious
      - Pass 1 clamps every sample coordinate to the window, and the model
        does the same.
-     - Bench run ``gaps``: case corner, motion (-31, -15), under two
-       ``s_axis_tvalid`` gap patterns, both equal to the model.
+     - Bench run ``gaps``: case corner, motion (-31, -15), played three
+       times, under random ``s_axis_tvalid`` gaps in 30% of the cycles
+       from two seeds and under gaps in 41 of every 97 cycles, each time
+       equal to the model. Bench run ``translate`` plays case far_corner,
+       motion (31.5, 15.5), whose blocks sample past window column 95
+       and row 63.
    * - DR-5
      - A synchronous reset with a clock gate closed. The packer's valid flag
        never sees the reset.

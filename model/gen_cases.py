@@ -146,6 +146,7 @@ class Case:
     radius: int = 1
     waves: int = 2
     changes: tuple = ()
+    far_edges: bool = False
 
 
 def render_frames(case, rng):
@@ -290,6 +291,13 @@ CASES = [
          penalty=0, alpha2=64, coarse_present=False, previous_present=True,
          coarse_noise=0, previous_noise=0, tolerance=0),
 
+    # The mirror of corner: blocks of the right column and the bottom row sample past
+    # window column 95 and row 63, so pass 1 clamps at the far window edges.
+    Case(name="far_corner", seed=20, width=128, height=96,
+         tiles=row_of(0, 2), motion=constant(31.5, 15.5),
+         penalty=2, alpha2=64, coarse_present=False, previous_present=True,
+         coarse_noise=0, previous_noise=0, tolerance=4, far_edges=True),
+
     # Horizontal ramp of 10 grey levels a pixel, so Ix is 10 away from the wrap columns
     Case(name="ramp", seed=18, width=64, height=64,
          tiles=row_of(0, 2), motion=constant(0.5, 0.0),
@@ -339,7 +347,7 @@ def build(case, changes=None):
     engine.write_register(model.REG_LAMBDA, case.penalty)
     engine.write_register(model.REG_ALPHA2, case.alpha2)
     out = []
-    flows = []
+    traces = []
     for position, (tdata, tuser, tlast) in enumerate(beats):
         if headers.get(position) in changes:
             penalty, alpha2 = changes[headers[position]]
@@ -347,10 +355,10 @@ def build(case, changes=None):
             engine.write_register(model.REG_ALPHA2, alpha2)
         produced = engine.push(tdata, tuser, tlast)
         if produced:
-            flows.append(engine.trace.fields[-1])
+            traces.append(engine.trace)
         out += produced
     assert not engine.type_error and not engine.last_error
-    return beats, out, flows
+    return beats, out, traces
 
 
 def statistics_line(case, flows):
@@ -394,11 +402,32 @@ def changes_check(case, out):
             raise SystemExit(f"{case.name}: the settings change leaves tile {tile} unchanged")
 
 
+def far_edges_check(case, traces):
+    """Every tile must sample past the right and bottom window edges with a nonzero weight."""
+    if not case.far_edges:
+        return
+    for tile, trace in enumerate(traces):
+        right = 0
+        bottom = 0
+        for index, result in enumerate(trace.blocks):
+            u, v = result.vector
+            column = model.WINDOW_LEFT + model.BLOCK * (index % model.BLOCKS) + 4 + (u >> 4) + int(u & 15 != 0)
+            row = model.WINDOW_TOP + model.BLOCK * (index // model.BLOCKS) + 4 + (v >> 4) + int(v & 15 != 0)
+            right += column > model.WINDOW_WIDTH - 1
+            bottom += row > model.WINDOW_HEIGHT - 1
+        if not right or not bottom:
+            raise SystemExit(
+                f"{case.name}: tile {tile} has {right} blocks past the right window edge "
+                f"and {bottom} past the bottom edge")
+
+
 def write_case(case, folder):
-    beats, out, flows = build(case)
+    beats, out, traces = build(case)
+    flows = [trace.fields[-1] for trace in traces]
     true_u, true_v = true_motion_q4(case)
     motion_check(case, flows, true_u, true_v)
     changes_check(case, out)
+    far_edges_check(case, traces)
     info = [
         len(beats),
         len(out),

@@ -227,8 +227,8 @@ def find_case(name):
 
 def test_integer_shift_is_kept():
     case = find_case("shift_int")
-    _, _, flows = gen_cases.build(case)
-    for flow in flows:
+    _, _, traces = gen_cases.build(case)
+    for flow in (trace.fields[-1] for trace in traces):
         interior = [flow[y][x] for y in range(4, 28) for x in range(4, 28)]
         assert all(abs(u - 80) <= 2 and abs(v) <= 2 for u, v in interior)
         assert abs(statistics.fmean(u for u, _ in interior) - 80) < 0.5

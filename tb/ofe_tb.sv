@@ -603,6 +603,10 @@ module ofe_tb;
     play_case();
     tiles += case_tiles;
 
+    in_rng = xorshift(32'h9E37_79B9 ^ (seed + 1));
+    play_case();
+    tiles += case_tiles;
+
     gap_mode = 2;
     play_case();
     tiles += case_tiles;
@@ -1051,6 +1055,11 @@ module ofe_tb;
     tiles = case_tiles;
 
     load_case("shift_sub");
+    program_case();
+    play_case();
+    tiles += case_tiles;
+
+    load_case("far_corner");
     program_case();
     play_case();
     tiles += case_tiles;
