@@ -128,9 +128,11 @@ C9     f0f3384  .ci/run on a clean clone         9 passed, 0 failed, 38.9 minute
 C10    5302d34  .ci/run on a clean clone         9 passed, 0 failed, 42.9 minutes beside R5            ``r5_route.rst``
 C11    5099b85  .ci/run on a clean clone         9 passed, 0 failed, 39.2 minutes beside R5            ``r5_route.rst``
 C12    deaecb9  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minutes, partly beside R5    ``r5_route.rst``
-C13    fa0f88e  .ci/run on a clean clone         9 passed, 0 failed, 39.7 minutes beside R6c          ``r6_eco.rst``
-C14    5350a05  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minutes beside R7 and R8    ``r6_eco.rst``
+C13    fa0f88e  .ci/run on a clean clone         9 passed, 0 failed, 39.7 minutes beside R6c           ``r6_eco.rst``
+C14    5350a05  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minutes beside R7 and R8     ``r6_eco.rst``
 C15    2cede7c  .ci/run on a clean clone         9 passed, 0 failed, 64.8 minutes beside R8's reroute  ``r6_eco.rst``
 C16    bccff51  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R9            ``r9_eco.rst``
 C17    ffa6c1a  .ci/run on a clean clone         9 passed, 0 failed, 33.0 minutes                      ``r9_eco.rst``
+F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
+                mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================
