@@ -34,15 +34,40 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold alone
-# Setup is met on the routed database (+4.0 ps at SS in run R5). The
-# slew and setup repair of runs R5 and R6 changed 1,190 cells and more
-# than 2,700 nets and ended setup at -14.2 ps on estimated wires, so
-# slew stays as routed here and only the hold misses are repaired,
-# without margin. With 3 ps of margin the repair gave up at -10.4 ps on
-# u_cost_array/new_pass[0] (run R7), and with 10 ps it took 932 buffers
-# (R5). Without margin it ended at +0.3 ps on estimated wires and
-# -2.2 ps on the rerouted ones (R6c).
+# Slew, guarded
+# Slew is repaired on the extracted wires with the nets of every path
+# within 75 ps of the setup limit held out, since the buffers that a
+# slew repair puts on a near-critical net can cost more delay than the
+# sharper edge saves. Without the guard, run R9a lost 61.6 ps of setup
+# on u_refine/g_lane[3].u_lane/delta_u_b. With it, R9b kept setup and
+# left 51 of 202 slew violations, all on held nets.
+set guarded {}
+foreach path [find_timing_paths -path_delay max -slack_max 75 \
+                -endpoint_path_count 1 -group_path_count 5000] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if { $net != "" } {
+      dict set guarded [get_full_name $net] $net
+    }
+  }
+}
+utl::report "ECO nets held out of the slew repair: [dict size $guarded]"
+if { [dict size $guarded] > 0 } {
+  set_dont_touch [dict values $guarded]
+}
+log_cmd repair_design -verbose
+if { [dict size $guarded] > 0 } {
+  unset_dont_touch [dict values $guarded]
+}
+ofe_eco_summary slew
+
+# Hold
+# Setup is met on the routed database, so hold misses are repaired
+# without setup margin. With 3 ps of hold margin the repair gave up at
+# -10.4 ps on u_cost_array/new_pass[0] (run R7), and with 10 ps it took
+# 932 buffers (R5). Without margin it ended at +0.3 ps on estimated
+# wires and -2.2 ps on the rerouted ones (R6c). The global-route stage
+# now repairs hold with 10 ps of margin, which leaves this pass little.
 # The HB delay cells serve as in the tree stage.
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 unset_dont_use $hold_cells

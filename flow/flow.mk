@@ -71,7 +71,8 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
 FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/drt.sha $(FLOW_ROOT)/flow/cts.mk \
-                  $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_summary.tcl set_rc.tcl checks.tcl)
+                  $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_access.tcl eco_summary.tcl \
+                    set_rc.tcl checks.tcl)
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
@@ -154,7 +155,16 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.sha
 	test $(FLOW_RESULTS)/5_2_eco_before.spef -nt $(FLOW_RESULTS)/5_2_drt.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	test $(FLOW_RESULTS)/5_2_eco_placed.odb -nt $(FLOW_RESULTS)/5_2_drt.odb
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	# A reroute that stops on a pin without an access point (DRT-1231)
+	# clears the nets of the pins it names and is run again, twice at most.
+	for attempt in 1 2 3; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
+	  test $(FLOW_RESULTS)/5_2_eco.odb -nt $(FLOW_RESULTS)/5_2_eco_placed.odb && break; \
+	  grep -q 'DRT-1231' $(FLOW_BUILD)/logs/5_2_eco_route.log || exit 1; \
+	  cp $(FLOW_BUILD)/logs/5_2_eco_route.log $(FLOW_BUILD)/logs/5_2_eco_route_$$attempt.log; \
+	  OFE_ECO_ROUTE_LOG=$(abspath $(FLOW_BUILD))/logs/5_2_eco_route_$$attempt.log \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_access.tcl RUN_LOG_NAME_STEM=5_2_eco_access || exit 1; \
+	done
 	test $(FLOW_RESULTS)/5_2_eco.odb -nt $(FLOW_RESULTS)/5_2_eco_placed.odb
 	cp $(FLOW_RESULTS)/5_2_eco.odb $@
 
