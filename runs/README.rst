@@ -74,6 +74,11 @@ R10  69f9d84  global route         n/a       n/a        n/a   0         n/a     
 R10  69f9d84  detailed route 2     n/a       n/a        n/a   n/a       1,884     1 h 50 min           ``r10_signoff.rst``
 R10  69f9d84  ECO route 0          n/a       n/a        n/a   n/a       1,527     42 min               ``r10_signoff.rst``
 R10  69f9d84  sign-off, extracted  met       0          met   n/a       4 rules   44.8% of free core   ``r10_signoff.rst``
+R11  c28d087  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r11_route.rst``
+R11  e6e0b17  clock tree           0.0       0.0        0.0   n/a       n/a       9,700 hold buffers   ``r11_route.rst``
+R11  e6e0b17  global route         -0.3      -0.3       +9.5  0         n/a       1,215,230 um wire    ``r11_route.rst``
+R11  e6e0b17  detailed route 0     n/a       n/a        n/a   n/a       33k       974,194 um wire      ``r11_route.rst``
+R11  e6e0b17  detailed route 6     n/a       n/a        n/a   n/a       0         970,054 um wire      ``r11_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -133,6 +138,7 @@ C14    5350a05  .ci/run on a clean clone         9 passed, 0 failed, 37.6 minute
 C15    2cede7c  .ci/run on a clean clone         9 passed, 0 failed, 64.8 minutes beside R8's reroute  ``r6_eco.rst``
 C16    bccff51  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R9            ``r9_eco.rst``
 C17    ffa6c1a  .ci/run on a clean clone         9 passed, 0 failed, 33.0 minutes                      ``r9_eco.rst``
+C18    e6e0b17  .ci/run on a clean clone         9 passed, 0 failed, 16.7 minutes                      ``r11_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

@@ -1,0 +1,189 @@
+===========================================================
+R11: closure rebuild, judged at global route
+===========================================================
+
+.. sectnum::
+
+Run
+===
+
+Run R11 rebuilds the block from the synthesized netlist of S3 with the
+fixes that the records of R5 to R10 justify, and judges them at global
+route before detailed routing. All stages ran at 12 threads
+(``FLOW_CORES=12``) in the build folder of this machine. Timing from
+the flow's own sessions is at SS for setup and FF for hold, and SRAM
+timing rests on the macros' typical-only views and is an estimate.
+
+The following table lists the changes against R10 (69f9d84).
+
+========================================  ========  ================================================
+Change                                    Commit    Reason
+========================================  ========  ================================================
+``test_mode`` free in flow sessions,      c28d087   R8's worst data transition (359 ps) was on the
+bound like ``scan_en``                              unbuffered ``test_mode`` net, which the flow's
+                                                    case analysis hid from buffering and repair
+tie outputs held constant in the flow     c28d087   with no case analysis left, five constant scan
+                                                    flops of the cost lanes read as unconstrained
+synthesized SDC copy renewed at the       c28d087   ORFS loads the copy that synthesis made, so an
+floorplan                                           SDC change alone never reached the layout
+spread clock leaves split                 e6e0b17   R8's clock transition misses sit behind leaves
+                                                    that drive registers in two places
+repair on global-route parasitics         e6e0b17   R8 had no repair after the tree stage, and its
+                                                    ECO then rerouted the whole block
+detailed router and ECO reroute to        e6e0b17   R8's router was stopped after its third pass
+their own end                                       with 1,884 violations
+========================================  ========  ================================================
+
+Constraints
+===========
+
+The first floorplan with ``test_mode`` free stopped on its own
+constraint check::
+
+    Warning: There are 5 unconstrained endpoints.
+      u_cost_array/g_lane[0].u_lane/chain[1][9]$_DFF_P_/D
+    [ERROR FLW-0904] /work/main/constraints/ofe_func.sdc fails 1 constraint checks.
+
+These five flops hold bit 9 of a row sum that never exceeds 256, and
+synthesis ties their D input low. With no case analysis left in the flow
+SDC, the tie cells' constants were no longer propagated. The flow
+branch of the SDC now holds the tie outputs at 0.
+
+The next placement still showed ``test_mode`` on six loads without a
+buffer, and ``2_floorplan.sdc`` held ``set_case_analysis 0
+[get_ports {test_mode}]``. ORFS's floorplan loads ``1_synth.sdc``,
+which synthesis copies from the SDC, and synthesis is stamped on the
+clock period alone, so the stale copy stood. The floorplan stage now
+renews the copy first. With it the port drives one BUFx8 (``input185``)
+like every other input, and detailed placement ended at +0.0 ps
+against R5's -25.4 ps::
+
+    Timing after detail_place: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -17.4 ps
+
+Clock tree trials
+=================
+
+Five trees were built on the placed block with the tree builder alone
+(no hook after it) and read with placement parasitics at SS. Skew is
+over the 22,891 registers on ``clk``. The following table compares
+them.
+
+=====  ==================================================  ========  ========  ========  ============
+Tree   Tree builder settings beyond R10's                  Mean      Skew      Pins      Worst clock
+                                                           (ps)      (ps)      over 45   transition
+=====  ==================================================  ========  ========  ========  ============
+v0     none (R10)                                          442.5     76.8      76        74.5 ps
+v1     cluster of 10 within 20 um, balanced levels,        462.9     108.7     79        98.3 ps
+       no buffer distance
+v2     cluster of 10 within 20 um                          444.5     100.8     78        98.4 ps
+v3     balanced levels                                     442.5     76.8      76        74.5 ps
+v4     BUFx16f first, clusters within 30 um                400.5     126.7     88        202.6 ps
+=====  ==================================================  ========  ========  ========  ============
+
+Tighter clusters made the tree deeper and its skew worse, balanced
+levels changed nothing, and the strongest buffer cut 42 ps of insertion
+but widened the skew and broke the transition limit. None was taken. Every clock pin over
+45 ps on v0 is a register of the four ``g_fetch_cur`` gates. Their
+leaves each drive six registers in two groups 54 um apart, because the
+rows of a fetch buffer are placed beside the two halves of the pixel
+ring that they read. The cure is in the leaf, not in the clustering.
+``cts_post.tcl`` now splits a leaf whose registers span more than 25 um
+at its widest gap and gives the far part a copy of the leaf buffer,
+driven from the same net, so that no register changes its number of
+stages. On v0 this split 39 leaves, left none over 25 um, and took the
+worst clock transition from 74.5 to 56.7 ps (48 pins over 45 ps, all in
+the same four gates, where the net above the leaves now carries the
+long wire).
+
+The trials also show where the insertion goes. On v0 the path to
+``u_refine/data_cur`` starts with the clock port buffer (BUFx4) driving
+26 fF to the root buffer at the centre of the block, with 122 ps of
+transition at the root's input and 79 ps of delay. Shallow gated
+subtrees then get up to five BUFx12 delay buffers (110 ps) ahead of
+their gate, so that they meet the deepest subtrees at about 440 ps. A
+lower insertion therefore needs a shallower deepest branch and a
+stronger root, not other clustering.
+
+Global route
+============
+
+The clock tree stage built the v0 tree, split 30 leaves with 31 copies,
+and added 39 port clock buffers and 9,700 hold buffers (R5: 9,066). The
+global-route stage then repaired on its own parasitics::
+
+    [INFO RSZ-0034] Found 142 slew violations.
+    [INFO RSZ-0038] Inserted 242 buffers in 127 nets.
+    [INFO RSZ-0046] Found 976 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1571 hold buffers.
+    Timing after global_route: setup WNS -0.3 ps, TNS -0.3 ps, hold WNS 0.0 ps
+
+The hold WNS is read against the 10 ps margin, and the worst hold slack
+at FF is +9.5 ps. The stage took 33 minutes, 23 of them in the timing
+repair. The following table compares it with R5 and R10, whose global
+route had no repair.
+
+=========================  ==================  ==================
+Figure                     R5, R10             R11
+=========================  ==================  ==================
+wire length                1,209,455 um        1,215,230 um
+overflow                   0                   0
+setup WNS, TNS             -26.7 ps, -2,053.5  -0.3 ps, -0.3 ps
+hold WNS at FF             -29 ps              +9.5 ps
+hold buffers               9,066               11,279
+M2 and M3 usage            not recorded        41.4%, 43.0%
+M5, M6, M7 usage           not recorded        16.1%, 6.6%, 0.3%
+=========================  ==================  ==================
+
+The bar at global route was missed on transition. A report of the
+global-route database (``report_check_types`` with global-route
+parasitics) still lists 95 pins over the limit at SS and 22 at FF, and
+no capacitance violation. 50 of them are on clock nets, 39 at the
+inputs of ``clkbuf_*_clk_root_regs`` trunk buffers (worst 208 ps) and
+11 at register and SRAM clock pins. The rest are data pins, for example
+the 22 loads of one BUFx2 in ``u_refine/u_warp`` (111 ps), which the
+timing repair resized after the design-rule repair had run.
+
+The worst clock net, ``clknet_3_7_0_clk_root_regs``, drives four
+buffers 50 um east of its driver, and its global route runs 45 um south
+first and climbs back in steps of one routing cell on M5 and M6, about
+270 um of guide against 80 um in a straight line. Detours of this kind
+on the double-spacing trunk nets are the likely source of the trunk
+transition here and of trunk wire below M5 in R8, and their cause in the
+router's capacity for the trunk rule is the next thing to find.
+
+Detailed routing was started anyway, to measure the router run to its
+own end at 12 threads and its memory, which decide how the next rebuild
+is planned.
+
+Detailed route
+==============
+
+The router ran to its own end for the first time on this block. After
+7 passes it left no violation::
+
+    [INFO DRT-0199]   Number of violations = 33372.    (pass 0, 20 min)
+    [INFO DRT-0199]   Number of violations = 3378.     (pass 1, 26 min)
+    [INFO DRT-0199]   Number of violations = 2019.     (pass 2, 11 min)
+    [INFO DRT-0199]   Number of violations = 56.       (pass 3, 5 min)
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 970054 um.
+
+The stage took 1 h 11 min (pin access 4 min, passes 1 h 6 min) at a
+peak of 47.8 GB, against 1 h 50 min and 1,884 violations left by R10's
+three passes. Passes 3 to 6 took 9 minutes together, so the end
+iteration of 2 in R2 to R10 stopped the router just before it
+converged. Its memory peak is the same at 12 threads as R2's at 8 and
+is reached in pass 0, which points at the size of the block's routing
+data rather than the thread count; no setting was found that lowers it.
+
+Continuous integration
+======================
+
+CI run C18 on e6e0b17 passed all 9 steps in 16.7 minutes (1,004 s),
+beside R11's clock tree and global route stages. Its longest step,
+synthesis to global placement, took 14.8 minutes, and the function
+group beside it 4.7 minutes, of which the bench with coverage and
+mutants took 4.5.
