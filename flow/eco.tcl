@@ -44,7 +44,14 @@ foreach inst [$block getInsts] {
 set guarded {}
 foreach path [find_timing_paths -path_delay max -slack_max 75 \
                 -endpoint_path_count 1 -group_path_count 5000] {
+  # A path through a port holds points without a pin object
+  if { $path == "NULL" } {
+    continue
+  }
   foreach point [get_property $path points] {
+    if { $point == "NULL" || [get_property $point pin] == "NULL" } {
+      continue
+    }
     set net [get_nets -quiet -of_objects [get_property $point pin]]
     if { $net != "" } {
       dict set guarded [get_full_name $net] $net
