@@ -13,7 +13,13 @@ import odb
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW_DIR)
-CORNERS = (("slow", "SLOW_LIB_FILES"), ("fast", "FAST_LIB_FILES"))
+SESSION_LIMIT = 1800
+
+# Corners and their Liberty lists, named as for the hand-off views.
+# Each corner name is also its session's SIGNOFF_ROLE.
+CORNERS = (("slow", "$(SLOW_LIB_FILES)"),
+           ("typical", "$(subst _SS_,_TT_,$(SLOW_LIB_FILES))"),
+           ("fast", "$(FAST_LIB_FILES)"))
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 
 
@@ -122,6 +128,45 @@ puts $output [join $lines "\\n"]
 close $output
 """
 
+# Port registers are found as the flow's port clock step finds them.
+# Their offsets come from ::clock_arrival::measure, the mean that the
+# SDC's port budgets count from. It takes each register midway between
+# early and late at its active edge and leaves the SRAMs out.
+PORTS_TCL = """
+set port_inputs  [get_ports -filter {{direction == input}} {{s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata*}}]
+set port_outputs [get_ports -filter {{direction == output}} {{s_axis_* m_axis_* reg_ack reg_rdata*}}]
+set port_ends [concat [get_fanout -from $port_inputs -endpoints_only -flat] \\
+                      [get_fanin -to $port_outputs -startpoints_only -flat]]
+set port_pins {{}}
+foreach pin $port_ends {{
+  if {{[$pin is_top_level_port]}} {{
+    continue
+  }}
+  set instance [$pin instance]
+  set cell [$instance liberty_cell]
+  if {{$cell ne "NULL" && [regexp {{^S?DF}} [$cell name]]}} {{
+    dict set port_pins [$instance find_pin CLK] 1
+  }}
+}}
+
+set lines {{}}
+foreach clock [all_clocks] {{
+  lassign [::clock_arrival::measure [get_name $clock]] name pins means
+  if {{[dict size $means] != 1}} {{
+    error "no mean register arrival of $name"
+  }}
+  lappend lines "mean $name - [sta::time_sta_ui [lindex [dict values $means] 0]]"
+  dict for {{pin corners}} $pins {{
+    if {{[dict exists $port_pins $pin]}} {{
+      lappend lines "port $name [get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]"
+    }}
+  }}
+}}
+set output [open {out} w]
+puts $output [join $lines "\\n"]
+close $output
+"""
+
 
 def tcl(design, command):
     design.evalTclString("set ::figures_status [catch {" + command + "} ::figures_result]")
@@ -144,47 +189,53 @@ def arrivals_session(arguments):
         parasitics = "estimate_parasitics -placement"
     tcl(design, ARRIVALS_TCL.format(sdc=arguments.sdc, flow_dir=FLOW_DIR, parasitics=parasitics,
                                     out=arguments.arrivals))
+    tcl(design, PORTS_TCL.format(out=arguments.ports))
 
 
-def library_files(variable):
+def library_files(corner, expression):
     result = subprocess.run(["make", "--no-print-directory", "-s", "-C", ROOT, "-f", "flow/config.mk",
-                             "--eval", f"figures-libraries: ; @echo $({variable})", "figures-libraries"],
+                             "--eval", f"figures-libraries: ; @echo {expression}", "figures-libraries"],
                             capture_output=True, text=True)
     files = result.stdout.split()
     if result.returncode != 0 or not files:
-        raise Unreadable(f"{variable} not found in the design settings: {result.stderr.strip()}")
+        raise Unreadable(f"no {corner} Liberty list in the design settings: {result.stderr.strip()}")
     missing = [path for path in files if not os.path.exists(path)]
     if missing:
         raise Unreadable(f"{len(missing)} Liberty files missing, e.g. {missing[0]} (make grade builds them)")
     return files
 
 
-def start_session(arguments, corner, libraries, scratch):
+# The sessions run one after another, so that the report holds one
+# session's memory at a time beside a detailed routing run.
+def run_session(arguments, corner, libraries, scratch):
     arrivals = os.path.join(scratch, f"{corner}.txt")
+    ports = os.path.join(scratch, f"{corner}.ports.txt")
     log = os.path.join(scratch, f"{corner}.log")
 
-    # The SDC picks its derates by SIGNOFF_ROLE, so the fast session
-    # drops the aging derate as sign-off does.
+    # The SDC picks its derates by SIGNOFF_ROLE, so only the slow
+    # session carries the aging derate, as sign-off does.
     environment = dict(os.environ, SIGNOFF_ROLE=corner,
                        PLATFORM_DIR=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                  "platforms", "asap7"))
-    threads = max(1, arguments.threads // len(CORNERS))
-    command = ["openroad", "-python", "-no_splash", "-threads", str(threads), "-exit",
+    command = ["openroad", "-python", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.abspath(__file__), "--odb", arguments.odb, "--sdc", arguments.sdc,
-               "--libraries", " ".join(libraries), "--arrivals", arrivals]
+               "--libraries", " ".join(libraries), "--arrivals", arrivals, "--ports", ports]
     if arguments.spef:
         command += ["--spef", arguments.spef]
     with open(log, "w") as output:
-        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, env=environment)
-    return process, arrivals, log
-
-
-def read_arrivals(corner, process, arrivals, log):
-    if process.wait() != 0 or not os.path.exists(arrivals):
+        try:
+            process = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
+                                     timeout=SESSION_LIMIT)
+        except subprocess.TimeoutExpired:
+            raise Unreadable(f"{corner} timing session ran past {SESSION_LIMIT} s")
+    if process.returncode != 0 or not os.path.exists(arrivals) or not os.path.exists(ports):
         with open(log) as output:
             tail = output.read().splitlines()[-5:]
         raise Unreadable(f"{corner} timing session failed:\n  " + "\n  ".join(tail))
+    return read_arrivals(corner, arrivals), read_ports(corner, ports)
 
+
+def read_arrivals(corner, arrivals):
     found = collections.defaultdict(list)
     with open(arrivals) as lines:
         for line in lines:
@@ -206,6 +257,27 @@ def read_arrivals(corner, process, arrivals, log):
     return found
 
 
+def read_ports(corner, ports):
+    means = {}
+    found = collections.defaultdict(list)
+    with open(ports) as lines:
+        for line in lines:
+            if not line.strip():
+                continue
+            kind, clock, pin, value = line.split()
+            try:
+                time = float(value)
+            except ValueError:
+                raise Unreadable(f"{corner}: no port arrival at {pin} ({value})")
+            if kind == "mean":
+                means[clock] = time
+            else:
+                found[clock].append((time, pin))
+    if not found:
+        raise Unreadable(f"{corner}: no port register reached by a clock")
+    return means, found
+
+
 # ===============================================================
 # Report
 # ===============================================================
@@ -218,6 +290,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--libraries")
     parser.add_argument("--arrivals")
+    parser.add_argument("--ports")
     arguments = parser.parse_args()
     arguments.odb = os.path.abspath(arguments.odb)
     if arguments.spef:
@@ -234,6 +307,9 @@ def main():
     if database.getChip() is None or database.getChip().getBlock() is None:
         raise Unreadable(f"{arguments.odb} holds no block")
     figures = layout_figures(database.getChip().getBlock())
+    odb.dbDatabase.destroy(database)
+    if figures["counts"]["clock buffers"] == 0:
+        raise Unreadable(f"{arguments.odb} holds no clock tree (no clkbuf_ instances)")
 
     lines = [f"database    {arguments.odb}",
              f"constraints {arguments.sdc}",
@@ -273,28 +349,47 @@ def main():
         lines.append(f"{label:<34}{counts.get(key, 0):>9}")
     lines.append("")
 
+    # Timing sessions
+    with tempfile.TemporaryDirectory(prefix="figures.") as scratch:
+        libraries = [(corner, library_files(corner, expression)) for corner, expression in CORNERS]
+        sessions = [(corner, *run_session(arguments, corner, files, scratch)) for corner, files in libraries]
+
     # Clock arrival
     lines.append("Clock arrival at register and SRAM clock pins (ps), late rising edge with the SDC's derates")
-    lines.append(f"{'corner':<8}{'clock':<9}{'sinks':<10}{'pins':>7}{'min':>9}{'mean':>9}{'max':>9}"
+    lines.append(f"{'corner':<9}{'clock':<9}{'sinks':<10}{'pins':>7}{'min':>9}{'mean':>9}{'max':>9}"
                  f"{'skew':>9}{'spread':>20}")
-    with tempfile.TemporaryDirectory(prefix="figures.") as scratch:
-        libraries = [(corner, library_files(variable)) for corner, variable in CORNERS]
-        sessions = [(corner, *start_session(arguments, corner, files, scratch)) for corner, files in libraries]
-        try:
-            for corner, process, arrivals, log in sessions:
-                found = read_arrivals(corner, process, arrivals, log)
-                for (clock, kind), times in sorted(found.items()):
-                    if clock == "none":
-                        lines.append(f"{corner:<8}{'none':<9}{kind:<10}{len(times):>7}")
-                        continue
-                    mean = statistics.fmean(times)
-                    spread = f"-{mean - min(times):.1f} / +{max(times) - mean:.1f}"
-                    lines.append(f"{corner:<8}{clock:<9}{kind:<10}{len(times):>7}{min(times):>9.1f}"
-                                 f"{mean:>9.1f}{max(times):>9.1f}{max(times) - min(times):>9.1f}{spread:>20}")
-        finally:
-            for _, process, _, _ in sessions:
-                if process.poll() is None:
-                    process.kill()
+    for corner, found, _ in sessions:
+        for (clock, kind), times in sorted(found.items()):
+            if clock == "none":
+                lines.append(f"{corner:<9}{'none':<9}{kind:<10}{len(times):>7}")
+                continue
+            mean = statistics.fmean(times)
+            spread = f"-{mean - min(times):.1f} / +{max(times) - mean:.1f}"
+            lines.append(f"{corner:<9}{clock:<9}{kind:<10}{len(times):>7}{min(times):>9.1f}"
+                         f"{mean:>9.1f}{max(times):>9.1f}{max(times) - min(times):>9.1f}{spread:>20}")
+    lines.append("SRAM rows are estimates, since the macros' clock pin load comes from a typical-only Liberty.")
+    lines.append("")
+
+    # Port registers
+    lines.append("Port register arrival against the mean register arrival of its clock (ps), midway between")
+    lines.append("early and late at the active edge, SRAMs out of the mean, as the port budgets count it")
+    lines.append(f"{'corner':<9}{'clock':<9}{'registers':>10}{'clock mean':>12}{'min':>9}{'mean':>9}{'max':>9}")
+    ends = []
+    for corner, _, (means, found) in sessions:
+        for clock, reference in sorted(means.items()):
+            registers = sorted(found.get(clock, []))
+            if not registers:
+                lines.append(f"{corner:<9}{clock:<9}{0:>10}{reference:>12.1f}")
+                continue
+            offsets = [time - reference for time, _ in registers]
+            lines.append(f"{corner:<9}{clock:<9}{len(registers):>10}{reference:>12.1f}{min(offsets):>+9.1f}"
+                         f"{statistics.fmean(offsets):>+9.1f}{max(offsets):>+9.1f}")
+            ends.append((corner, clock, "earliest", offsets[0], registers[0][1]))
+            ends.append((corner, clock, "latest", offsets[-1], registers[-1][1]))
+    lines.append("")
+    lines.append(f"{'corner':<9}{'clock':<9}{'end':<10}{'offset':>9}  register clock pin")
+    for corner, clock, end, offset, pin in ends:
+        lines.append(f"{corner:<9}{clock:<9}{end:<10}{offset:>+9.1f}  {pin}")
 
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as report:
