@@ -39,20 +39,17 @@ foreach inst [$block getInsts] {
 # within 75 ps of the setup limit held out, since the buffers that a
 # slew repair puts on a near-critical net can cost more delay than the
 # sharper edge saves. Without the guard, run R9a lost 61.6 ps of setup
-# on u_refine/g_lane[3].u_lane/delta_u_b. With it, R9b kept setup and
-# left 51 of 202 slew violations, all on held nets.
+# on u_refine/g_lane[3].u_lane/delta_u_b. R9b held the nets of each
+# endpoint's worst path within 75 ps, kept setup and left 51 of 202
+# slew violations, all on held nets. Here a net is held when its
+# driver's worst slack is within 75 ps, which covers those paths, since
+# the path-point query stopped on STA-2204 in a session with both
+# corners loaded.
 set guarded {}
-foreach path [find_timing_paths -path_delay max -slack_max 75 \
-                -endpoint_path_count 1 -group_path_count 5000] {
-  # A path through a port holds points without a pin object
-  if { $path == "NULL" } {
-    continue
-  }
-  foreach point [get_property $path points] {
-    if { $point == "NULL" || [get_property $point pin] == "NULL" } {
-      continue
-    }
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slack [get_property $pin slack_max]
+  if { $slack != "INF" && $slack < 75 } {
+    set net [get_nets -quiet -of_objects $pin]
     if { $net != "" } {
       dict set guarded [get_full_name $net] $net
     }
