@@ -177,7 +177,42 @@ three passes. Passes 3 to 6 took 9 minutes together, so the end
 iteration of 2 in R2 to R10 stopped the router just before it
 converged. Its memory peak is the same at 12 threads as R2's at 8 and
 is reached in pass 0, which points at the size of the block's routing
-data rather than the thread count; no setting was found that lowers it.
+data rather than the thread count. No setting was tried to lower it.
+
+Clock layers
+============
+
+``flow/clock_report.py`` on the routed database before the ECO
+(``5_2_drt.odb``) still fails, on 2,337 pieces against R8's 2,346::
+
+    trunk, all                   0.0     109.9     323.9     461.4    9050.2    9032.4      48.3
+    trunk, pin access            0.0      76.7      87.1     132.3       0.0       0.0       0.0
+    Trunk wire outside M5 to M7 beyond pin access: 2337 pieces
+
+The pieces were sorted by size and kind with the report's own functions.
+The following table gives the result.
+
+=======================  ======
+Piece                    Count
+=======================  ======
+under 0.3 um             1,489
+0.3 to 0.6 um            646
+0.6 to 2 um              180
+2 um and over            22
+wire outside a cell      1,871
+patch outside a cell     355
+access over 0.5 um       111
+=======================  ======
+
+Nine in ten pieces are shorter than 0.6 um and lie just beyond the
+0.1 um margin of a buffer, so they are the jogs of the via stacks from
+the buffers' M1 pins up to M5, not detours. They sit on 464 of the 529
+trunk nets, most of all on the last trunk level, whose nets drive ten
+or more leaf buffers and dummy loads among the registers, where M2 and
+M3 are filled to 41% and 43%. Only 22 pieces are 2 um or longer (the
+longest 10.9 um on M4). The cause to remove is therefore the crowding
+of M2 to M4 beside the tree's buffers, for example by placement
+padding around them, not the routing of the trunk itself.
 
 Continuous integration
 ======================
@@ -186,4 +221,6 @@ CI run C18 on e6e0b17 passed all 9 steps in 16.7 minutes (1,004 s),
 beside R11's clock tree and global route stages. Its longest step,
 synthesis to global placement, took 14.8 minutes, and the function
 group beside it 4.7 minutes, of which the bench with coverage and
-mutants took 4.5.
+mutants took 4.5. Run C19 on e3701d2, which adds the ECO changes, the
+fault entries, the figures script's typical corner and the bench's new
+case, passed all 9 steps in 19.7 minutes beside R11's ECO stage.

@@ -19,31 +19,32 @@ register port light green, SRAM macros dark grey.
 
 ## Status
 
-The block is **not signed off**. `make signoff` from b3d7be2 (run R8)
-ended with `SIGNOFF OPEN`: 23 checks passed, and routing, DRC, LVS,
-clock transition and data transition are open, each with its figure in
-`signoff/pending`. Of the project's own checks, the scan shift
-simulation, the four-state reset run and the layout figures pass, and
-the clock-layer check fails. Setup and hold are met in both modes at
-SS, TT and FF. Every figure below names its run, whose commit and
-record are in `runs/README.rst`.
+The block is **not signed off**. The last complete sign-off run is
+R8: `make signoff` from b3d7be2 ended with `SIGNOFF OPEN`, 23 checks
+passed, and routing, DRC, LVS, clock transition and data transition
+open, each with its figure in `signoff/pending`. Of the project's own
+checks, the scan shift simulation, the four-state reset run and the
+layout figures pass, and the clock-layer check fails. Setup and hold are
+met in both modes at SS, TT and FF. Every figure below names its run,
+whose commit and record are in `runs/README.rst`. Run R10 rebuilt R8 from
+an empty build folder on 69f9d84 with the same figures
+(`runs/r10_signoff.rst`).
 
-Run R10 then ran `make signoff` on a clean checkout of 69f9d84 with an
-empty build folder, at 12 threads. It rebuilt every stage from synthesis
-to GDS in 3 h 55 min. Its router counts and wire lengths equal R5's,
-and its layout figures and verdict R8's (`runs/r10_signoff.rst`), so
-R8's database and GDS can be rebuilt from the committed files alone.
-
-R8 is the routed database of run R5 (a clean rebuild of f0f3384 from
-synthesis, `runs/r5_route.rst`) with the post-route ECO of b4cc8aa,
-which added 56 hold cells, rerouted their 144 nets in one pass and set
-each new cell to its row's orientation (`runs/r6_eco.rst`). Stages are
-stamped by the hash of their inputs, and b3d7be2 changes only
-`signoff/pending`, so its `make signoff` reused every stage and ran the
-checks (`runs/r8_signoff.rst`).
+Run R11 rebuilds the block with the fixes that R5 to R10 point to
+(`runs/r11_route.rst`): `test_mode` buffered and repaired like every
+other input, spread clock leaves split, design-rule and timing repair on
+global-route parasitics, and the detailed router and the ECO reroute run
+to their own end. Its global route met setup (-0.3 ps) and FF hold with
+the 10 ps margin on global-route parasitics, with no overflow, and the
+detailed router converged to 0 violations in 7 passes and 1 h 11 min,
+where R8's router was stopped with 1,884. On extraction before the ECO
+it has +7.3 ps of setup at SS, -0.2 ps of hold at FF and 89 slew
+violations, and its guarded ECO left 51 with hold at +0.9 ps (estimated
+wires). The flow of `main` therefore no longer rebuilds R8's database,
+which stays reproducible from 69f9d84.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 to R8 builds. From there on an RTL change needs a reason from a
+of R1 to R11 builds. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
 The following table gives the targets against the measured figures.
@@ -66,44 +67,43 @@ The following table gives the targets against the measured figures.
 ## Open items
 
 Every miss of R8's sign-off run stands in `signoff/pending` with its
-figure. The main ones follow.
+figure. The main ones follow, with what R11 has shown of each.
 
-- Data transition (R8): 202 pins over 75 ps at SS. The worst are the
-  loads of `test_mode`, a port net that crosses the die without a
-  buffer. The rest are inputs of placement buffers in `u_ref_census_5` and
-  `u_cost_array`, SRAM write data and ECO hold buffers. R8's ECO
-  repairs hold alone. Run R9 adds a slew repair that leaves the nets of
-  paths within 75 ps of the setup limit alone, which kept setup at
-  +4.0 ps and left 56 pins over, but one router pass then left 2,598
-  violations with 589 shorts against R8's 1,527 and 157. With three
-  passes (R9c) the second pass brought the count to 1,490, and the
-  third stopped on a pin without an access point (DRT-1231) before any
-  database was written. R8 stays the signed-off database
-  (`runs/r9_eco.rst`).
+- Data transition: 202 pins over 75 ps at SS in R8, the worst on the
+  unbuffered `test_mode` net. In R11 `test_mode` drives a port buffer,
+  and 89 pins are over at SS on the extracted routed block before the
+  ECO. The ECO's slew repair holds the nets whose driver is within
+  75 ps of the setup limit, because run R9a lost 61.6 ps of setup
+  without that guard, and it left 51, all on held nets.
+- Hold at FF: +1.2 ps in R8. R11 repaired hold with 10 ps of margin on
+  global-route parasitics, and extraction still read -0.2 ps at FF on
+  two endpoints, so the margin at global route does not carry to the
+  routed block.
 - Clock tree (R8): 117 ps skew and 427 ps mean insertion at SS against
-  30 ps and about 300 ps, mostly from the tree builder's balancing of
-  the 125 gated subtrees with delay chains. 24 clock pins exceed 45 ps
-  at TT, the worst behind one leaf buffer that drives 12 flops spread
-  over 45 um. The plan's trunk is not built, and 2,346 pieces of trunk
-  wire lie on M2 to M4 outside the buffers' pin access.
-- Routing, LVS and DRC (R8): the router was held to three iterations
-  (R5) and one ECO pass, and left 1,527 violations. The routing check
-  finds 1,496 markers in 18 rules and 144 shorts, LVS 83 shorts, and
-  DRC 14 markers in 4 rules at the same leftovers. No net is open.
-- The router's memory peaked at 47.8 GB in R5 (47.6 GB in the ECO
-  reroute of R8), so `make route` and `make eco` need a swap file on
-  this machine. A reroute pass visits every worker of the block, so it
-  takes about 70 minutes whatever the size of the ECO.
+  30 ps and about 300 ps, and 24 clock pins over 45 ps at TT. R11's trial
+  trees show where the insertion goes (a port buffer driving a long root
+  wire, and up to five delay buffers ahead of shallow gated subtrees) and
+  that tighter clustering only deepens the tree. Splitting the spread
+  leaves took the worst clock transition of the trial tree from 74.5 to
+  56.7 ps. The plan's trunk is not built.
+- Clock layers: 2,337 trunk wire pieces below M5 outside pin access on
+  R11's routed block (R8: 2,346). Nine in ten are jogs under 0.6 um in
+  the via stacks beside the tree's buffers, so the crowding of M2 to M4
+  beside them is the cause to remove. On global routes, some trunk nets
+  also detour (one runs about 270 um of guide for 80 um in a straight
+  line).
+- Routing, LVS and DRC (R8): 1,527 router violations left by the router
+  held to three passes, 83 LVS shorts and DRC in 4 rules. R11's router,
+  run to its own end, left none.
+- The router's memory peaks at 47.8 GB at 8 and 12 threads, in pass 0,
+  so `make detail-route` and `make eco` need a swap file on this
+  machine.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
-- CI takes about 40 minutes (runs C9 to C14, 65 minutes in C15 beside
-  the router) against the aim of 20. Its function and flow groups run
-  side by side, so synthesis and timing- and routability-driven global
-  placement set its length.
-- Five mutants survive the bench, each traced to behaviour that no port
-  shows (runs F4, R4 and R8). The bench holds at most 12 runs, so the
-  second gap pattern on the corner case was dropped when runs `resync`
-  and `settings` were added.
+- Five mutants survive the bench. Each is traced to behaviour that no
+  port shows at LANES = 5 (`runs/f5_function.rst`).
+- The hand-off views are not yet committed with the block, and no
+  release has been made.
 
 ## Test command
 
@@ -117,7 +117,15 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it.
+and calls it. CI runs C18 and C19 took 16.7 and 19.7 minutes.
+
+Each of the project's own checks is registered in `signoff/ofe.toml` as
+a fault with a planted bad input (`tests/faults`), which the sign-off
+command plants and expects to fail at a release (`signoff run
+--release`). The grade, case, four-state and floorplan faults were seen
+to fail. The scan-shift fault was seen to fail on the placed netlist
+only, and the clock-layer fault can be judged only once the clock-layer
+check passes on the routed block, which it does not yet.
 
 `make signoff` rebuilds the block to GDS wherever a stage's inputs
 changed (each stage is stamped by the hash of its inputs), then runs
@@ -158,13 +166,14 @@ four-state run, the scan shift simulation and the unit benches in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the block plan (specification), interface, design review table, grade |
+| `doc/` | the block plan (specification, load analysis), interface, integration notes, design review table, grade |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test cases generated by the model |
 | `tests/unit/` | unit benches of the RTL units |
+| `tests/faults/` | planted faults of the own checks |
 | `tests/scan/`, `tests/xprop/` | scan shift simulation, four-state reset run |
 | `constraints/` | SDC for modes func and shift |
 | `flow/` | grade script, ORFS settings and hooks |
