@@ -179,6 +179,34 @@ converged. Its memory peak is the same at 12 threads as R2's at 8 and
 is reached in pass 0, which points at the size of the block's routing
 data rather than the thread count. No setting was tried to lower it.
 
+ECO
+===
+
+Extraction of the routed block gave::
+
+    ECO extracted: setup WNS 7.3 ps (SS), TNS 0.0 ps, hold WNS 21.0 ps (SS) -0.2 ps (FF), 0 setup and 2 hold endpoints, 89 slew and 0 capacitance violations
+
+So the 10 ps of hold margin at global route came to -0.2 ps at FF on
+extracted wires, and the design-rule repair at global route left 89
+slew pins, against R8's 202. The ECO's first two runs stopped on
+``[ERROR STA-2204] get_property NULL is not an object`` in the guard,
+which took the nets from the points of ``find_timing_paths`` as in
+R9b. The same query ran clean in a session with one corner, so the
+guard now holds every net whose driver's worst slack is within 75 ps::
+
+    ECO nets held out of the slew repair: 8015
+    [INFO RSZ-0034] Found 22 slew violations.
+    [INFO RSZ-0038] Inserted 19 buffers in 22 nets.
+    ECO slew: setup WNS 7.3 ps (SS), TNS 0.0 ps, ... 51 slew and 0 capacitance violations
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    ECO repaired: setup WNS 7.3 ps (SS), TNS 0.0 ps, hold WNS 25.1 ps (SS) 0.9 ps (FF), 0 setup and 0 hold endpoints, 51 slew and 0 capacitance violations
+    ECO cells added or resized: 20, held in place: 151438
+    ECO nets to route: 36
+
+The repair found its 22 violating nets outside the guard and mended
+them, so the 51 pins left lie on held nets. The guard holds 3.5 times as
+many nets as R9b's, so a narrower guard is the next step for slew.
+
 Clock layers
 ============
 
