@@ -16,9 +16,12 @@ close $log
 set block [ord::get_db_block]
 set cleared 0
 foreach {line name} $pins {
-  regsub -all {\\} $name {} name
   set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if { $inst == "NULL" } {
     utl::error FLW 941 "ECO route named pin $name, whose instance is not in the block."
   }
