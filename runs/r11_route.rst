@@ -207,6 +207,18 @@ The repair found its 22 violating nets outside the guard and mended
 them, so the 51 pins left lie on held nets. The guard holds 3.5 times as
 many nets as R9b's, so a narrower guard is the next step for slew.
 
+The reroute's pass 0 stopped ten minutes in on two scan enable pins
+that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_census/line\[1072\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_ctrl/gen_back_row\[2\].row\[228\]$_DFF_P_/SE does not have access point
+
+The stage's retry then stopped on its own lookup (FLW-0941), because it
+stripped the escapes from the names that the router prints and the
+database keeps. With that fixed (e2a5eb1), the retry was run by hand
+from the same point: it cleared the wires of the two nets and routed
+again.
+
 Clock layers
 ============
 
