@@ -131,7 +131,9 @@ plusargs (``test=NAME``).
        M4 outside the buffers' pin access (783 um of trunk wire below
        M5, 281 um of it pin access), and on R8's on 2,346 pieces (860 um
        below M5, 278 um of it pin access, against 17,384 um on M5 to
-       M7), which is open.
+       M7), which is open. On run R11's routed database before its ECO
+       it fails on 2,337 pieces, nine in ten of them jogs under 0.6 um in
+       the via stacks beside the tree's buffers.
    * - DR-13
      - The size limit of 100,000 cells lets synthesis hold up to 150,000.
      - not taken
@@ -197,4 +199,7 @@ plusargs (``test=NAME``).
        a buffer in front of each port flop more than 15 ps early, one
        stage a round. On R2's tree (placement parasitics, SS) the
        earliest went from 49.7 ps to 14.3 ps before the mean in three
-       rounds (38 buffers).
+       rounds (38 buffers). On run R11's tree (placement parasitics)
+       the 457 port registers on ``clk`` lie between 14.8 ps before and
+       9.7 ps after the mean at SS, 10.7 and 8.9 ps at TT, and 9.2 and
+       9.1 ps at FF.
