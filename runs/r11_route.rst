@@ -217,7 +217,20 @@ The stage's retry then stopped on its own lookup (FLW-0941), because it
 stripped the escapes from the names that the router prints and the
 database keeps. With that fixed (e2a5eb1), the retry was run by hand
 from the same point: it cleared the wires of the two nets and routed
-again.
+again, to the router's own end in four passes and 45 minutes::
+
+    ECO nets cleared for pins without access: 2
+    [INFO DRT-0199]   Number of violations = 120.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    ECO routed: setup WNS 7.2 ps (SS), TNS 0.0 ps, hold WNS 25.1 ps (SS) -0.2 ps (FF), 0 setup and 1 hold endpoints, 51 slew and 0 capacitance violations
+
+The stage stamp was then written by hand from the stage's inputs, as
+the stage itself writes it, and ``make final`` filled the block and
+wrote the GDS in 9 minutes. The flow's own extraction leaves one hold
+endpoint at -0.2 ps at FF.
 
 Clock layers
 ============

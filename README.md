@@ -10,9 +10,9 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Routed block, run R8](runs/ofe_r8.png)
+![Routed block, run R11](runs/ofe_r11.png)
 
-The picture shows the routed block of run R8 after its ECO, with its
+The picture shows the routed block of run R11 after its ECO, with its
 standard cells coloured by unit: refinement red, cost array green, census blue, seeds
 orange, tile control purple, input port cyan, output packer magenta,
 register port light green, SRAM macros dark grey.
