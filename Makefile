@@ -84,9 +84,10 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 # ===============================================================
 # Sign-off
 # ===============================================================
-# Rebuilds the block to GDS where its inputs changed, then runs the
-# sign-off command and the project's own checks.
-signoff: $(FLOW_RESULTS)/6_final.gds
+# Rebuilds the block to GDS where its inputs changed, writes its views,
+# then runs the sign-off command and the project's own checks. The
+# command compares the committed views with the ones just written.
+signoff: $(FLOW_RESULTS)/6_final.gds views
 	bash tests/signoff.sh
 
 # ===============================================================

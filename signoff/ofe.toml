@@ -162,3 +162,14 @@ build   = "openroad -no_splash -threads 1 -exit -python tests/faults/break_scan_
 command = "bash tests/scan/run.sh build/flow/results/6_final.odb build/flow/reports/scan_chains.txt build/scan"
 says    = "FAIL  scan chain 3"
 release = true
+
+# ===============================================================
+# Hand-off views
+# ===============================================================
+[[rebuilt]]
+committed = "views/ofe.lef"
+built     = "build/views/ofe.lef"
+
+[[rebuilt]]
+committed = "views/ofe_*.lib"
+built     = "build/views/ofe_*.lib"
