@@ -232,6 +232,28 @@ the stage itself writes it, and ``make final`` filled the block and
 wrote the GDS in 9 minutes. The flow's own extraction leaves one hold
 endpoint at -0.2 ps at FF.
 
+Routed figures
+==============
+
+``tests/signoff.sh`` ran on the GDS of R11, with the sign-off command
+beside its own checks. The scan shift simulation passed on all 8
+chains, the four-state run passed, and ``flow/figures.py`` gave these
+figures on the extracted block::
+
+    utilization, cells                     45.2 %  cells / (core - macros)
+    standard cells                       151458
+    hold buffers                          11272
+    slow     clk      register    22891    353.9    419.2    502.8    148.9       -65.3 / +83.7
+    typical  clk      register    22891    262.5    307.1    379.1    116.6       -44.6 / +71.9
+    fast     clk      register    22891    220.5    255.4    321.7    101.2       -34.9 / +66.3
+    slow     clk             457       384.5     -9.3     -1.0    +14.5
+
+The mean insertion at SS fell by 8 ps against R8, but the skew rose
+from 116.6 to 148.9 ps, and the latest registers arrive 84 ps after the
+mean. Whether the split leaves (whose copies lengthen the net above
+them) or the detoured trunk routes cause this was not traced before the
+session ended.
+
 Clock layers
 ============
 

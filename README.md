@@ -56,7 +56,7 @@ The following table gives the targets against the measured figures.
 | Hold at SS and FF | met | +23.0 ps at SS, +9.8 ps at TT, +1.2 ps at FF, extracted, in both modes | R8 sign-off |
 | Cells | about 50,000 | 119,226 at LANES = 5 (148,871 standard cells routed) | S3, R8 |
 | SLVT share | at most 32% of instances | 8.64% of the standard cells on the routed database (R8: 8.60%) | R11 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 67,698.6 um2; 45.2% of the core outside the macros routed | R11 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um; 45.2% of the core outside the macros routed | R11 |
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted: register insertion 354 to 503 ps (mean 419) and 149 ps skew at SS, mean 307 ps and 117 ps skew at TT, mean 255 ps and 101 ps skew at FF; port registers 9.3 ps before to 14.5 ps after the mean at SS; 11,272 hold buffers (R8: 117 ps skew at SS, 24 clock pins over 45 ps at TT) | R11 |
 | Max transition | 75 ps data, 45 ps clock | 202 data pins over at SS, 67 at TT, 60 at FF (worst 359 ps) | R8 sign-off |
 | Clock routing M5 to M7 | every clock net to the last buffer level | 529 trunk nets: 9,050 um on M5, 9,032 um on M6, 48 um on M7; 895 um on M2 to M4, of which 2,337 pieces lie outside pin access, so the clock-layer check fails | R11 |
