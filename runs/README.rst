@@ -79,6 +79,8 @@ R11  e6e0b17  clock tree           0.0       0.0        0.0   n/a       n/a     
 R11  e6e0b17  global route         -0.3      -0.3       +9.5  0         n/a       1,215,230 um wire    ``r11_route.rst``
 R11  e6e0b17  detailed route 0     n/a       n/a        n/a   n/a       33k       974,194 um wire      ``r11_route.rst``
 R11  e6e0b17  detailed route 6     n/a       n/a        n/a   n/a       0         970,054 um wire      ``r11_route.rst``
+R11  e3701d2  ECO extracted        +7.3      0          -0.2  n/a       n/a       89 slew pins         ``r11_route.rst``
+R11  e2a5eb1  ECO route 3          +7.2      0          -0.2  n/a       0         51 slew pins         ``r11_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

@@ -251,8 +251,7 @@ figures on the extracted block::
 The mean insertion at SS fell by 8 ps against R8, but the skew rose
 from 116.6 to 148.9 ps, and the latest registers arrive 84 ps after the
 mean. Whether the split leaves (whose copies lengthen the net above
-them) or the detoured trunk routes cause this was not traced before the
-session ended.
+them) or the detoured trunk routes cause this was not traced.
 
 Clock layers
 ============
