@@ -81,6 +81,7 @@ R11  e6e0b17  detailed route 0     n/a       n/a        n/a   n/a       33k     
 R11  e6e0b17  detailed route 6     n/a       n/a        n/a   n/a       0         970,054 um wire      ``r11_route.rst``
 R11  e3701d2  ECO extracted        +7.3      0          -0.2  n/a       n/a       89 slew pins         ``r11_route.rst``
 R11  e2a5eb1  ECO route 3          +7.2      0          -0.2  n/a       0         51 slew pins         ``r11_route.rst``
+R11  e2a5eb1  sign-off, extracted  +7.2      0          +8.9  n/a       0 rules   45.2% of free core   ``r11_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

@@ -253,6 +253,52 @@ from 116.6 to 148.9 ps, and the latest registers arrive 84 ps after the
 mean. Whether the split leaves (whose copies lengthen the net above
 them) or the detoured trunk routes cause this was not traced.
 
+Sign-off
+========
+
+The sign-off command ran on the GDS in ``tests/signoff.sh`` (12
+threads, ``--record``) and took 27 minutes::
+
+    PASS  slack        36 of 36 items passed, 627 s
+    OPEN  electrical   7 of 13 items passed, 622 s
+    FAIL  clocks       13 of 16 items passed, 1319 s
+    FAIL  lvs          7 of 8 items passed, 388 s
+    FAIL  drc          3 of 4 items passed, 1201 s
+    FAIL  routing      5 of 6 items passed, 1626 s
+    SIGNOFF FAIL ofe (not signed off): 23 passed; failed: routing, drc, lvs, clocks; open: electrical
+
+Routing, DRC and LVS failed only on their own pending rows, which had
+nothing left under them (``nothing fails under the pending row
+ofe:routing:*: remove the row``), so the router's clean result holds
+through the sign-off decks. DRC ran on 138 of the die's 690 windows, as
+in R8. The clock check failed on one new item::
+
+    fail port_skew/func/SS/clk: 0.056649 ns (at most 0.04545), u_refine/tag1_cur_high$_DFF_P_/CLK at 0.3279, mean 0.3845; 1 of 419 port registers over
+
+The following table compares R11's sign-off figures with R8's.
+
+==========================  ==================  ==================
+Figure                      R8                  R11
+==========================  ==================  ==================
+setup, SS, func             +4.0 ps             +7.2 ps
+hold, SS / TT / FF          +23.0 / +9.8 /      +25.1 / +16.4 /
+                            +1.2 ps             +8.9 ps
+data transition, SS         202 pins            51 pins
+clock transition, TT        24 pins, 86.1 ps    9 pins, 71.8 ps
+port skew, SS               met                 56.6 ps, 1 register
+router violations           1,527               0
+LVS shorts                  83                  0
+DRC rules failed            4                   0
+power at TT                 132.3 mW            132.5 mW
+IR drop, VDD / VSS          0.76% / 0.70%       0.80% / 0.69%
+standard cells              148,871             151,458
+==========================  ==================  ==================
+
+``signoff/pending`` now holds R11's figures: the routing, DRC and LVS
+rows are gone, and port skew is added. The command was not run again
+after that change, so the verdict that the new list gives (open on
+clocks and electrical) is read from this run's items, not from a run.
+
 Clock layers
 ============
 

@@ -1,15 +1,15 @@
 name,figure,value
 ofe,bench_tile_cycles,1766.5
-ofe,cell_area_um2,21432.9
+ofe,cell_area_um2,21642.4
 ofe,core_area_um2,65450.5
 ofe,die_area_um2,67698.6
 ofe,excepted_endpoints,2196
-ofe,exceptions,16
-ofe,hold_slack_ns,0.001205
+ofe,exceptions,15
+ofe,hold_slack_ns,0.00893
 ofe,max_delays_ns,10.318
 ofe,period_ns,0.909
-ofe,power_mw,132.295
-ofe,setup_slack_ns,0.004
+ofe,power_mw,132.516
+ofe,setup_slack_ns,0.007246
 ofe,synth_cells,119226
 ofe,timed_endpoints,95635
-ofe,wire_length_um,964467
+ofe,wire_length_um,970095
