@@ -143,6 +143,7 @@ C16    bccff51  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minute
 C17    ffa6c1a  .ci/run on a clean clone         9 passed, 0 failed, 33.0 minutes                      ``r9_eco.rst``
 C18    e6e0b17  .ci/run on a clean clone         9 passed, 0 failed, 16.7 minutes                      ``r11_route.rst``
 C19    e3701d2  .ci/run on a clean clone         9 passed, 0 failed, 19.7 minutes                      ``r11_route.rst``
+C20    7c6558c  .ci/run on a clean clone         9 passed, 0 failed, 18.3 minutes                      ``r11_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

@@ -343,4 +343,6 @@ synthesis to global placement, took 14.8 minutes, and the function
 group beside it 4.7 minutes, of which the bench with coverage and
 mutants took 4.5. Run C19 on e3701d2, which adds the ECO changes, the
 fault entries, the figures script's typical corner and the bench's new
-case, passed all 9 steps in 19.7 minutes beside R11's ECO stage.
+case, passed all 9 steps in 19.7 minutes beside R11's ECO stage, and
+C20 on 7c6558c, with the views and the ECO retry fix as well, in 18.3
+minutes beside R11's sign-off run.
