@@ -232,6 +232,7 @@ set ::clock_tree_built 1
 source $::env(OFE_FUNC_SDC)
 source $::env(OFE_FLOW_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
+source $::env(OFE_FLOW_DIR)/cts_balance.tcl
 source $::env(OFE_FLOW_DIR)/port_clocks.tcl
 estimate_parasitics -placement
 ofe_report_timing clock_tree_before_repair

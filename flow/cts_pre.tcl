@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 # ===============================================================
 # The port is driven by a BUFx2 outside the block, which cannot drive
 # the wire to a root buffer at the centre of the tree within the 45 ps
-# clock transition limit. A small buffer at each clock pin takes the
-# port net, and the tree is built from its output.
+# clock transition limit. A buffer at each clock pin takes the port net,
+# and the tree is built from its output. In run R11 a BUFx4 there gave
+# 122 ps of transition on the wire to the root, so it is a BUFx16f.
 foreach port {clk reg_clk} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -21,7 +22,7 @@ foreach port {clk reg_clk} {
     $iterm connect $root_net
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${port}_port_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${port}_port_buffer]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $root_net
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -47,6 +48,43 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Clock gates sized to ICGx4: $gates"
+
+# Each gate at the centre of its registers
+# Placement puts a gate beside its enable logic. In run R11 the warp
+# unit's gate stood 87 um from its 934 registers, so its subtree began
+# with a long wire, four repeaters and a root net of 91 um, and those
+# registers were the latest of the block (541 ps against a mean of
+# 459 ps at SS). The enable path has the whole period and is repaired
+# with the rest.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $gated_net == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+utl::report "Clock gates moved to the centre of their registers: $moved_gates"
+detailed_placement
 global_connect
 
 # ===============================================================

@@ -133,8 +133,8 @@ close $output
 # SDC's port budgets count from. It takes each register midway between
 # early and late at its active edge and leaves the SRAMs out.
 PORTS_TCL = """
-set port_inputs  [get_ports -filter {{direction == input}} {{s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata*}}]
-set port_outputs [get_ports -filter {{direction == output}} {{s_axis_* m_axis_* reg_ack reg_rdata*}}]
+set port_inputs  [get_ports -filter {{direction == input}} {{s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata* scan_in*}}]
+set port_outputs [get_ports -filter {{direction == output}} {{s_axis_* m_axis_* reg_ack reg_rdata* scan_out*}}]
 set port_ends [concat [get_fanout -from $port_inputs -endpoints_only -flat] \\
                       [get_fanin -to $port_outputs -startpoints_only -flat]]
 set port_pins {{}}

@@ -62,7 +62,7 @@ FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
-                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl port_clocks.tcl cts_hold.tcl \
+                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl port_clocks.tcl cts_hold.tcl \
                     scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \

@@ -14,8 +14,11 @@ set ofe_port_clock_window 15.0
 set ofe_port_clock_rounds 4
 
 # Port registers
-set port_inputs  [get_ports -filter {direction == input} {s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata*}]
-set port_outputs [get_ports -filter {direction == output} {s_axis_* m_axis_* reg_ack reg_rdata*}]
+# The scan ports count too. Sign-off holds every register on a port
+# path to the mean, and in run R11 the first flop of chain 6
+# (u_refine/tag1_cur_high, behind scan_in[6]) was 56.6 ps early at SS.
+set port_inputs  [get_ports -filter {direction == input} {s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+set port_outputs [get_ports -filter {direction == output} {s_axis_* m_axis_* reg_ack reg_rdata* scan_out*}]
 
 # Only flops count. Clock gates and SRAMs on these paths keep their
 # clocks, since a buffer there would move whole subtrees.
