@@ -10,52 +10,55 @@ Design
 The chip holds two copies of the block ``ofe``, one for each front camera.
 Each copy is the same hard block, with its own streams, register port,
 resets and scan chains, and nothing in the block ties the two together.
-The block is the routed database of run R8, which run R10 rebuilt from a
-clean checkout with the same figures. It is not signed off (section
-Estimates and open items).
+The block is the routed database of run R11, whose stages and commits
+the run table lists. It is not signed off (section Estimates and open
+items).
 
-``make views`` writes the hand-off views of the routed block. The following
-table lists them.
+``make views`` writes the hand-off views of the routed block to
+``build/views``. The LEF abstract and the three Liberty models are also
+committed in ``views/``, written from R11. The following table lists the
+views.
 
 ==================  ============================================================
 View                Contents
 ==================  ============================================================
 Liberty             one timing model for each of SS, TT and FF, mode func
-LEF                 abstract with the pins and every used layer blocked
+LEF                 abstract with the pins and the used layers blocked
 netlist             with and without supply pins
 SPEF                extracted parasitics of the routed block
 GDS                 the routed block, with the SRAM macros as empty cells
 SDC                 modes func and shift, port delays resolved
 ==================  ============================================================
 
-Every figure below names its run. Figures of the clock tree, power and
-supply come from R8 and will change with the next routed run.
+Every figure below names its run, and section Sources of the figures
+says how each was obtained. All of them come from R11's routed database.
 
 Pins
 ====
 
-The 302 signal pins lie on the die boundary of the south and west edges.
-Each pin is 0.5 um long and one minimum wire wide, and neighbouring pins
-alternate between two layers, so that pins on one layer are two steps
+The 302 signal pins lie on the die boundary of the south and west edges,
+and the north and east edges have none. Each pin is 0.5 um long and one
+minimum wire wide (24 nm on M4 and M5, 32 nm on M6 and M7). Neighbouring
+pins alternate between two layers, so pins on one layer are two steps
 apart. The following table gives the groups, each in the order of its
 ports.
 
 =====  ===============  =================================================  ====  ======  =========  ==================
 Edge   Group            Ports in order                                     Pins  Layers  Step (um)  Span (um)
 =====  ===============  =================================================  ====  ======  =========  ==================
-south  output stream    ``m_axis_tdata[0]`` to ``[63]``,                   67    M5, M7  0.953      x 19.36 to 82.25
+south  output stream    ``m_axis_tdata[0]`` to ``[63]``,                   67    M5, M7  0.953      x 19.36 to 82.24
                         ``m_axis_tvalid``, ``m_axis_tready``,
                         ``m_axis_tlast``, west to east
-south  input stream     ``s_axis_tdata[0]`` to ``[127]``,                  134   M5, M7  0.476      x 116.43 to 179.80
+south  input stream     ``s_axis_tdata[0]`` to ``[127]``,                  134   M5, M7  0.477      x 116.41 to 179.79
                         ``s_axis_tvalid``, ``s_axis_tready``,
                         ``s_axis_tlast``, ``s_axis_tuser[0]`` to ``[2]``,
                         west to east
-west   clock and reset  ``clk`` above ``rst_n``, at mid-height             2     M6, M4  0.192      y 114.25 to 114.44
-west   register port    ``reg_clk``, ``reg_rst_n``, ``reg_req``,           81    M6, M4  0.192      y 114.63 to 129.99
+west   clock and reset  ``clk`` above ``rst_n``, at mid-height             2     M6, M4  0.192      y 114.25 to 114.45
+west   register port    ``reg_clk``, ``reg_rst_n``, ``reg_req``,           81    M6, M4  0.192      y 114.64 to 130.00
                         ``reg_we``, ``reg_addr[0]`` to ``[11]``,
                         ``reg_wdata[0]`` to ``[31]``, ``reg_ack``,
                         ``reg_rdata[0]`` to ``[31]``, upward
-west   scan and test    ``scan_en``, ``test_mode``,                        18    M6, M4  0.192      y 114.06 to 110.79
+west   scan and test    ``scan_en``, ``test_mode``,                        18    M6, M4  0.192      y 114.06 to 110.80
                         ``scan_in[0]`` to ``[7]``,
                         ``scan_out[0]`` to ``[7]``, downward
 =====  ===============  =================================================  ====  ======  =========  ==================
@@ -68,10 +71,12 @@ M4 and the even bits of ``reg_rdata`` on M6. Below the clock pair,
 ``scan_en`` is on M6, ``test_mode`` on M4, and the even bits of
 ``scan_in`` and ``scan_out`` on M6.
 
-Coordinates are pin centres from the die's south-west corner. They follow
-from the pin script on the outline of R8, and each pin is then moved to the
-nearest routing track of its layer, by at most 32 nm. The LEF abstract
-holds the placed positions.
+Coordinates are pin centres from the die's south-west corner, as the LEF
+abstract of R11 gives them. The step is the mean pitch of the group. The
+pin script spreads each group evenly and then moves every pin to the
+nearest routing track of its layer, so single steps range from 0.908 to
+1.004 um in the output group, from 0.428 to 0.524 um in the input group
+and from 0.188 to 0.196 um on the west edge.
 
 Clock interface
 ===============
@@ -82,36 +87,72 @@ block's tree (the block plan, section Clock tree, scan and power grid).
 
 Every port is timed against the clock edge at the block's registers, not
 at its clock pin (the interface specification, section Interface timing).
-The SDC places each port delay on the clock pin of one reference register,
-the one whose latency, taken midway between the early and the late
-arrival, lies nearest the mean of all registers of that clock. The chip's
-tree must therefore deliver the edge at its own stream registers one
-reference latency after the edge at the block's ``clk`` pin. The clock
-tree stage delays every register on a port path that is more than 15 ps
-early at SS, and the sign-off check of the port registers against the mean
-passed in R8.
+The reference is the mean latency of the clock's registers, each taken
+midway between its early and late arrival, with the SRAMs left out. The
+SDC places each port delay on the clock pin of the register whose latency
+lies nearest that mean, and it chooses the register afresh in every
+session, so it differs between corners. Its latency equals the mean
+within 0.02 ps at each corner.
 
-The following table gives the insertion of ``clk`` at the 22,891 registers
-on it.
+The following table gives the insertion of both clocks at their registers
+and the reference of the port budgets.
 
-================  ================  ================  ================  ================  ================
-Corner            Min (ps)          Mean (ps)         Max (ps)          Skew (ps)         Port reference
-================  ================  ================  ================  ================  ================
-SS                363.8             427.2             480.4             116.6             not yet measured
-TT                not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
-FF                not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
-================  ================  ================  ================  ================  ================
+======  =======  =========  ========  =========  ========  =========  ==============
+Corner  Clock    Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Reference (ps)
+======  =======  =========  ========  =========  ========  =========  ==============
+SS      clk      22,891     353.9     419.2      502.8     148.9      384.5
+SS      reg_clk  38         79.8      80.8       81.4      1.6        74.0
+TT      clk      22,891     262.5     307.1      379.1     116.6      287.9
+TT      reg_clk  38         58.5      59.4       60.1      1.6        55.7
+FF      clk      22,891     220.5     255.4      321.7     101.2      239.7
+FF      reg_clk  38         48.3      49.3       50.0      1.7        46.3
+======  =======  =========  ========  =========  ========  =========  ==============
 
-The SS figures are the late arrival with the sign-off derates, aging
-included, on the extracted database of R8, and R10 repeats them. The
-reference register is chosen when the SDC is read, and its latency was not
-recorded at any corner. The insertion of ``reg_clk``, which reaches 38
-registers, is not yet measured at any corner. The tree is an open item of
-R8 (117 ps of skew and 427 ps of mean insertion against the plan's 30 ps
-and about 300 ps), so these figures will move with the next routed run.
+Min, mean and max are the late arrival of the rising edge at the register
+clock pins, with the SDC's derates (aging included at SS) and the SDC's
+BUFx2 driving the clock pin. The reference is lower than the late mean
+because it lies midway to the early arrival. All figures are of R11. The
+13 SRAM clock pins on ``clk`` arrive between 394.4 and 477.5 ps at SS,
+which is an estimate because their pin load comes from the typical-only
+view.
 
-The Liberty models include the block's insertion in their arcs, so the
-chip's timing with them needs none of these figures. The figures serve to
+The chip's tree must deliver the edge at its own stream registers one
+reference latency after the edge at the block's ``clk`` pin, and the edge
+at its register-port registers one reference latency after the edge at
+``reg_clk``. Both copies have the same figures. Note that the chip's own
+driver at the pin replaces the SDC's BUFx2, and a weaker one lengthens the
+block's insertion.
+
+The flow's port clock step delays each register on a stream or register
+port path that is more than 15 ps early at SS. In R11 the 457 such
+registers on ``clk`` lie between 9.3 ps before and 14.5 ps after the
+reference at SS, and the 34 on ``reg_clk`` within 1 ps. The sign-off
+command's port-skew check takes its own set of port registers, 419 on
+``clk`` in mode func, which holds the first flop of chain 6
+(``u_refine/tag1_cur_high``, behind ``scan_in[6]``). It finds that flop
+56.6 ps before the reference at SS, against 45.5 ps, and passes at TT
+and FF. The flop is on no stream or register-port path, so the miss
+touches only the timing of ``scan_in[6]``.
+
+The Liberty models carry the clock tree paths of each clock, which are
+the earliest and the latest late arrival of the rising edge at its
+registers. The models are written without a driving cell at the clock
+pin, which is the only difference from the sessions of the table above.
+Their ``clk`` figures are lower by 45 to 48 ps at SS, 21 to 22 ps at TT
+and 18 ps at FF, and their ``reg_clk`` figures by 12 to 14 ps, 6 to 7 ps
+and 5 to 6 ps, which is what the SDC's BUFx2 adds at each clock pin. The
+following table gives them (R11).
+
+======  ========================  ========================
+Corner  ``clk`` min, max (ps)     ``reg_clk`` min, max (ps)
+======  ========================  ========================
+SS      309.1, 455.1              65.9, 69.5
+TT      240.2, 357.9              51.1, 54.1
+FF      202.5, 304.1              42.7, 45.4
+======  ========================  ========================
+
+The models include the block's insertion in their arcs, so the chip's
+timing with them needs none of these figures. The figures serve to
 balance the chip's tree.
 
 Port timing
@@ -137,42 +178,114 @@ Ports                                                   Clock    Mode   Input (p
 stage of its synchronizers within 909 ps in mode func and within 6 ns from
 the pin in mode shift, where ``test_mode`` takes it to every register of
 its domains. ``scan_en`` and ``test_mode`` are held constant in both
-modes, at 0 in func and at 1 in shift, so neither is timed as a signal. The
-SDC drives every input from a BUFx2 and loads every output with 5 fF. A
-weaker driver or a larger load on the chip side slows the port nets beyond
-what sign-off saw.
+modes, at 0 in func and at 1 in shift, so neither is timed as a signal.
+The SDC drives every input from a BUFx2 and loads every output with 5 fF.
+A weaker driver or a larger load on the chip side slows the port nets
+beyond what sign-off saw.
 
 ``make views`` writes a Liberty model of each corner from the routed
-database, each in a session of its own, in mode func. The models come from
-the func SDC without its driving cell and with no source latency, so that
-the chip's own drivers and tree apply, and the SS model carries the aging
-derate. From R8's database the clock-to-output delay of ``m_axis_tvalid``
-is 751, 563 and 460 ps at SS, TT and FF. No other arc was recorded, and the
-models give them.
+database, each in a session of its own, in mode func. The models come
+from the func SDC without its driving cell and with no source latency,
+so that the chip's own drivers and tree apply, and the SS model carries
+the aging derate. Their arcs are counted from the edge at the block's
+clock pin and so include the block's insertion. A negative setup means
+that the data may arrive after the edge at the pin. The following table
+gives the worst setup and hold of each input group in the models of R11,
+each the larger of rise and fall.
+
+=========  ========================================  =======  ======  ======  ======  ======  ======  ======
+Group      Ports                                     Clock    Setup   Setup   Setup   Hold    Hold    Hold
+                                                              SS      TT      FF      SS      TT      FF
+=========  ========================================  =======  ======  ======  ======  ======  ======  ======
+stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -159.2  -135.6  -121.3  263.9   210.6   181.8
+           ``s_axis_tlast``, ``s_axis_tuser``,
+           ``m_axis_tready``
+request    ``reg_req``                               reg_clk  26.4    13.8    8.1     10.9    12.6    16.6
+register   ``reg_we``, ``reg_addr``,                 clk      70.1    25.5    2.2     317.7   247.1   207.3
+           ``reg_wdata[0]`` to ``[15]``
+reset      ``rst_n``                                 clk      -282.5  -225.0  -192.1  none    none    none
+reset      ``reg_rst_n``                             clk      -279.5  -223.2  -190.8  none    none    none
+reset      ``reg_rst_n``                             reg_clk  -6.4    -11.1   -12.0   none    none    none
+scan       ``scan_in[0]`` to ``[6]``                 clk      -179.7  -155.0  -138.5  240.2   196.6   171.6
+scan       ``scan_in[7]``                            reg_clk  9.3     1.7     -2.0    20.6    21.1    20.0
+=========  ========================================  =======  ======  ======  ======  ======  ======  ======
+
+Values are in picoseconds. The following table gives the range of
+clock-to-output delay of each output group at a 5 fF load, again the
+larger of rise and fall (R11).
+
+=========  ========================================  =======  ==============  ==============  ==============
+Group      Ports                                     Clock    SS (ps)         TT (ps)         FF (ps)
+=========  ========================================  =======  ==============  ==============  ==============
+stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      527.2 to 753.1  393.2 to 569.5  318.6 to 466.9
+           ``m_axis_tlast``, ``s_axis_tready``
+register   ``reg_ack``, ``reg_rdata``                reg_clk  199.2 to 240.0  142.9 to 174.1  111.3 to 136.7
+scan       ``scan_out[0]`` to ``[6]``                clk      584.3 to 716.0  437.2 to 532.6  354.9 to 430.0
+scan       ``scan_out[7]``                           reg_clk  232.6           166.6           129.5
+=========  ========================================  =======  ==============  ==============  ==============
+
+``reg_we``, ``reg_addr`` and ``reg_wdata`` go straight to core registers,
+where the synchronized request qualifies them, so the models relate them
+to ``clk``. The chip must not time them as signals synchronous to
+``clk``. Its constraints must bound them as the block's SDC does, with a
+maximum delay of 3,409 ps (the 2.5 ns input budget and one core period)
+from the ``reg_clk`` edge, without clock latency, and no hold check. The
+reset arcs stand for the 909 ps bound of the func SDC and have no hold
+arc. ``scan_en``, ``test_mode`` and ``reg_wdata[16]`` to ``[31]`` have no
+arc, the first two because the func SDC holds them at 0 and the others
+because no register reads them.
+
+Each output has one clock-to-output arc, which a chip tool uses for setup
+and for hold alike. The models are of mode func only. Mode shift is timed
+with its SDC on the netlist and SPEF of the views.
 
 Power
 =====
 
-The following table gives the power of one copy.
+The following table gives the power of one copy. Leakage is given for
+the standard cells and the SRAM macros apart, because the macros have
+only a typical view and their figure is an estimate at every corner.
 
-=====================  ================  ================  ================  ===
-Figure                 SS                TT                FF                Run
-=====================  ================  ================  ================  ===
-Power, workload        not yet measured  132.3 mW          not yet measured  R8
-Leakage                not yet measured  not yet measured  not yet measured
-=====================  ================  ================  ================  ===
+=====================================  ================  ================  ================  ============
+Figure                                 SS                TT                FF                Run
+=====================================  ================  ================  ================  ============
+Power at the workload, sign-off        not measured      132.5 mW          not measured      R11 sign-off
+Power at the workload, Liberty only    not measured      93.1 mW           not measured      R11
+Leakage, standard cells                2.98 mW           0.38 mW           0.22 mW           R11
+Leakage, SRAM macros (estimate)        1.68 mW           1.68 mW           1.68 mW           R11
+Leakage, total                         4.66 mW           2.05 mW           1.90 mW           R11
+=====================================  ================  ================  ================  ============
 
-The TT figure is the sign-off command's power of the final netlist with
-extracted parasitics, in mode func with ``clk`` at 909 ps, over the bench's
-workload run. That run drives the engine at its full tile rate, whereas a
-camera loads it to 48.9% (the block plan, section Load). The power of the
-engine while it waits between tiles is not yet measured. The command adds
-the specification's SRAM power to each macro, 3 mW for each of the twelve
-256x128 macros and 2 mW for the 256x64 macro, 38 mW in all, and that part
-is an estimate. The split between macros and standard cells was not
-recorded in R8. On the earlier database of run R4 the macros took 78.9 mW
-of 132.7 mW, also an estimate. The TT leakage is part of the command's
-power report but was not recorded for R8.
+The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest
+at SS, where the temperature is highest.
+
+The sign-off figure is the sign-off command's power of the final netlist
+with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
+bench's workload run (22.0 us, 12 tiles). That run drives the engine at
+its full tile rate, whereas a camera loads it to 48.9% (the block plan,
+section Load). The power of the engine while it waits between tiles is
+not measured. The following table gives the command's split of the
+sign-off figure.
+
+===============  ========
+Group            TT (mW)
+===============  ========
+clock            16.7
+sequential       16.1
+combinational    20.9
+SRAM macros      78.9
+total            132.5
+===============  ========
+
+The SRAM figure holds two parts. The macros' own typical-only Liberty
+gives 40.9 mW, about 3.1 mW for each, almost all of it internal power at
+the clock pin. The sign-off configuration adds the specification's SRAM
+power on top, 3 mW for each of the twelve 256x128 macros and 2 mW for the
+256x64 macro, 38.0 mW in all. Both parts are estimates. Because the
+Liberty view already draws about the specification's power, the sign-off
+figure may count the SRAMs twice, so the chip's budget should allow for
+any value between the Liberty-only figure and the sign-off figure.
 
 Supply
 ======
@@ -193,20 +306,27 @@ M8     horizontal  1.600       3.800         10.80       straps, reached from M5
 M9     vertical    1.600       2.000         10.80       straps and the block's supply pins
 =====  ==========  ==========  ============  ==========  ============================================
 
-On M9 a VDD and a VSS strap, 1.6 um wide and 2.0 um apart, repeat every
-10.8 um across the core, starting 1.0 um inside its west edge (3.16 um from
-the die edge). The chip feeds them through V9 from straps on the pad layer,
-or with M9 wires in line with them.
+On M9 the block has 27 ``VSS`` and 27 ``VDD`` straps, each 1.6 um wide
+and running from y = 2.15 to 226.54 um. Their centres lie at
+x = 3.16 + 10.8 k um for ``VSS`` and x = 6.76 + 10.8 k um for ``VDD``,
+with k from 0 to 26, so each pair is 2.0 um apart and the first ``VSS``
+strap starts 0.2 um inside the core's west edge. The chip feeds them
+through V9 from straps on the pad layer, or with M9 wires in line with
+them.
 
-The static IR drop of R8 is 0.76% (5.3 mV) on VDD and 0.70% on VSS at TT,
-against the limit of 2%. It is an estimate, resting on the following
-assumptions:
+The static IR drop of R11 is 0.80% (5.61 mV) on ``VDD`` and 0.69%
+(4.81 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
+rail. The worst ``VDD`` point is at a clock trunk buffer near the south
+edge (x = 133.5, y = 3.5 um), and the worst ``VSS`` point near the
+north-west corner (x = 21.8, y = 217.6 um). The drop is an estimate,
+resting on the following assumptions:
 
 * every M9 pin is an ideal source, because the sign-off configuration
-  names no source points, so each net is fed over all of its block pins,
-* the current is that of the workload power above, at TT,
-* each 256x128 macro draws 3 mW and the 256x64 macro 2 mW, as the
-  specification states,
+  names no source points, so each net is fed over its 27 pin shapes,
+* the current is that of the sign-off power above, 132.5 mW at TT, which
+  includes the SRAM power of both parts,
+* each 256x128 macro draws 3 mW and the 256x64 macro 2 mW beyond its
+  Liberty power, as the specification states,
 * the layer resistances are those that the sign-off command takes from
   the kit.
 
@@ -268,38 +388,44 @@ Scan chains
 ===========
 
 The block has full scan, with the clock gates opened by ``scan_en``. Its
-flops are stitched into eight chains by placement, and chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The following table gives the chains of
-R8.
+22,929 flops are stitched into eight chains by placement, and chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives
+the chains of R11.
 
-=========  ========  =========================================
-Chains     Clock     Flops
-=========  ========  =========================================
-0 to 6     clk       3,270 or 3,271 each, 22,891 together
-7          reg_clk   38
-=========  ========  =========================================
+=========  ========  ===========  ===========================
+Chain      Clock     Flops        Pattern at ``scan_out``
+=========  ========  ===========  ===========================
+0          clk       3,271        inverted
+1 to 6     clk       3,270 each   true
+7          reg_clk   38           true
+=========  ========  ===========  ===========================
 
 A shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
 10 ns (100 MHz), which is mode shift of the SDC. The kit's scan flops have
 QN only, so every flop inverts and a chain of odd length returns its
-pattern inverted. The longest chain loads in 3,271 shifts, or 32.7 us. The
-flow writes the order of every chain to its report ``scan_chains.txt``,
-which the pattern generator needs because the order follows placement. In
-R8 the scan shift simulation moved a pattern through all eight chains of
-the final netlist. A capture cycle, with ``scan_en`` at 0 and
-``test_mode`` at 1, is not one of the timed modes. The two copies bring
-16 chains to the chip.
+pattern inverted. The longest chain loads in 3,271 shifts, or 32.7 us.
+The flow writes the order of every chain to its report
+``build/flow/reports/scan_chains.txt``, which the pattern generator needs
+because the order follows placement. In R11 the scan shift simulation
+moved a 256-bit pattern through all eight chains of the final netlist,
+and mode shift met setup with 347 ps of slack at SS and hold with 8.9 ps
+at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is
+not one of the timed modes. The two copies bring 16 chains to the chip.
 
 Two copies on the chip
 ======================
 
-Each copy is a rectangle of 296.0 x 228.7 um (die area 67,698.6 um^2 in
-R8), with a core of 291.7 x 224.4 um inset by 2.16 um. The block uses M1
-to M7 for signals and M8 and M9 for its supply, which also has straps on
-M5 and M6. The LEF abstract
-blocks every layer that the block uses over its whole area, so the chip
-routes nothing over the block on M1 to M9. Above M9 the kit has only the
-pad layer, which the chip may use over the block for its supply straps.
+Each copy is a rectangle of 296.03 x 228.69 um (die area 67,698.6 um^2),
+with a core of 291.71 x 224.37 um inset by 2.16 um, the same in R11 as in
+R8. The block uses M1 to M7 for signals and M8 and M9 for its supply,
+which also has straps on M5 and M6.
+
+The LEF abstract blocks M1 to M9 and the threshold-voltage layers over
+x = 0 to 293.87 um and y = 0 to 227.08 um, which is the die less a strip
+of 2.16 um along the east edge and 1.61 um along the north edge. The
+block has no shape in those strips, so the chip's router may use them.
+Over the rest of the block the chip can route only on the pad layer,
+for example its supply straps.
 
 The following table gives the effect of each orientation.
 
@@ -313,8 +439,8 @@ R180         north edge    east to west, reversed          east edge
 ===========  ============  ==============================  =========================
 
 Both copies should take the same orientation, R0 or MX, so that each shows
-the vision fabric its pin order. The M9 straps stay vertical in every
-orientation. Where the chip continues the straps on M9, each copy's origin
+the vision fabric its pin order. Both keep the M9 straps at the same x
+positions. Where the chip continues the straps on M9, each copy's origin
 must put its straps on the chip's own strap positions, and the two origins
 then differ by a multiple of 10.8 um in x.
 
@@ -333,25 +459,71 @@ The following figures rest on estimates:
 
 * SRAM timing. The fakeram macros have one typical view, used at every
   corner with a 10% derate and aging at SS, so every path through a macro,
-  and the Liberty models' arcs that include one, is an estimate.
-* SRAM power. The 38 mW that the specification states for the 13 macros
-  is in the power and the IR drop above.
+  and the Liberty models' arcs that include one, is an estimate. So are
+  the SRAM clock arrivals.
+* SRAM power. Both the macros' Liberty power (40.9 mW) and the
+  specification's 38 mW added to it are in the sign-off power and the IR
+  drop, and the SRAM leakage is the typical value at every corner.
 * IR drop. It is static, with ideal sources at every M9 pin.
 * SRAM layout. The macros have an abstract and no layout, so the GDS holds
   them as empty cells, and the chip's DRC and LVS can't see inside them.
 
-The block is not signed off. R8 ended ``SIGNOFF OPEN`` with routing, DRC,
-LVS, clock transition and data transition open. The detailed router left
-1,527 violations, LVS finds 83 shorts with VDD and VSS among them, DRC
-finds 14 markers in 4 rules, 202 data pins exceed 75 ps at SS and 24 clock
-pins exceed 45 ps at TT. The worst data transitions are on the
-``test_mode`` net, which runs from its pin across the die without a buffer
-(230 ps at the pin with the SDC's BUFx2 driver). Clock trunk wire on M2 to
-M4 also fails the clock-layer check. A chip built from R8's GDS takes these
-faults with it.
+The block is not signed off. The sign-off command on R11's GDS ended
+``SIGNOFF FAIL`` with 23 checks passed. Routing, DRC and LVS are clean,
+and setup and hold are met in both modes at SS, TT and FF (setup +7.2 ps
+at SS, hold +8.9 ps at FF). The following misses stay open and go with
+R11's GDS into a chip built from it:
 
-The following figures are not yet measured and will come from the next
-routed run: the insertion of ``clk`` at TT and FF, the reference latency of
-the port delays at every corner, the insertion of ``reg_clk``, the power at
-SS and FF, the leakage at every corner and the power of the waiting
-engine.
+* data transition, with 51 pins over 75 ps at SS (worst 127 ps, at the
+  input of a clock trunk buffer),
+* clock transition, with 9 clock pins over 45 ps at TT (worst 71.8 ps),
+* port skew, with the first flop of chain 6 clocked 56.6 ps before the
+  reference at SS (section Clock interface),
+* clock layers, with 2,337 pieces of trunk wire below M5 outside pin
+  access.
+
+The power at SS and FF and the power of the waiting engine are not
+measured. The pending list was brought to R11's figures after the
+sign-off run, and the command has not been run on that list since.
+
+Sources of the figures
+======================
+
+Every figure in these notes is of R11's routed database. The following
+table gives the source of each.
+
+=========================  ==================================================================
+Figures                    Source
+=========================  ==================================================================
+pins and blockages         the LEF abstract ``views/ofe.lef``
+clock insertion            the layout figures script (``flow/figures.py``) run by
+                           ``tests/signoff.sh`` on R11, one timing session for each corner
+port registers             the same script, and the sign-off command's port-skew check
+reference latency          the same script, the sign-off command's clock arrival figures and
+                           ``mean_clock_arrival`` in the sessions below
+Liberty arcs               ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
+                           tables read at 5 fF
+sign-off power, IR drop    the sign-off command on R11, its power and IR reports and its
+                           table of the power of each instance
+leakage, Liberty power     one OpenROAD session for each corner, described below
+scan chains                the flow's ``scan_chains.txt`` and the scan shift simulation of
+                           ``tests/signoff.sh`` on R11
+=========================  ==================================================================
+
+Each of the sessions for leakage reads only the graded Liberty of its
+corner, as ``flow/config.mk`` lists it (LVT and SLVT cells, with the
+typical-only fakeram views), then ``build/flow/results/6_final.odb``, the
+flow's ``6_final.spef`` and the func SDC with ``SIGNOFF_ROLE`` set to the
+corner, and runs ``report_power``. One corner is loaded at a time,
+because with several corners loaded OpenSTA mixes their latencies. The
+leakage is read without switching activity. For the TT power, the session
+first loads the activity that the sign-off command took from the bench's
+workload run on the final netlist
+(``build/signoff/ofe/activity/activity.tcl``), which annotates 98% of
+the pins and
+leaves the rest at the default. Its 93.1 mW lies 1.4 mW below the
+command's power without the added SRAM power (94.5 mW). The two differ
+in their parasitics (the flow's SPEF against the command's own
+extraction), in their Liberty set and in those 2% of pins. The sessions
+also repeat the register arrival and the reference of the figures script
+to 0.1 ps. They are not part of the flow.
