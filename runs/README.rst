@@ -15,9 +15,9 @@ estimates.
 
 The following table gives the flow runs.
 
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 Run  Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC       Area (um2)           Record
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 S1   2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a       16,299 cells         ``s1_synth.rst``
 P1   2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
 P1   2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
@@ -82,7 +82,14 @@ R11  e6e0b17  detailed route 6     n/a       n/a        n/a   n/a       0       
 R11  e3701d2  ECO extracted        +7.3      0          -0.2  n/a       n/a       89 slew pins         ``r11_route.rst``
 R11  e2a5eb1  ECO route 3          +7.2      0          -0.2  n/a       0         51 slew pins         ``r11_route.rst``
 R11  e2a5eb1  sign-off, extracted  +7.2      0          +8.9  n/a       0 rules   45.2% of free core   ``r11_route.rst``
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
+L1   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       5         412 trunk pieces     ``clock_layer_trials.rst``
+L2   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       176       407 trunk pieces     ``clock_layer_trials.rst``
+L3   e6e0b17  guides read          n/a       n/a        n/a   n/a       n/a       stopped, DRT-0229    ``clock_layer_trials.rst``
+L4   e6e0b17  guides read          n/a       n/a        n/a   n/a       n/a       stopped, DRT-0218    ``clock_layer_trials.rst``
+L5   e6e0b17  trunk pass 1         n/a       n/a        n/a   n/a       12        stopped, signal 11   ``clock_layer_trials.rst``
+L6   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       12        158 trunk pieces     ``clock_layer_trials.rst``
+L7   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       219       158 trunk pieces     ``clock_layer_trials.rst``
+===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
 clocks are propagated, setup is read at SS and hold at FF, with placement
@@ -109,6 +116,11 @@ back into the ECO script, uncommitted. R9b's repair ran on the script of
 e53071c before its title line was reworded, which changes no command.
 Commits e53071c and a4e547f are not in the history of ``main``
 (``r9_eco.rst``).
+
+Runs L1 to L7 are trials of the detailed router on a 40 by 50 um
+window of R11's global-route database, with scripts that were not
+committed. Their pieces are those of the clock-layer check inside the
+window (``clock_layer_trials.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
