@@ -44,7 +44,31 @@ foreach inst [$block getInsts] {
 # repair, which left 51 slew pins on held nets. On R11's routed block
 # the unguarded repair lost 20.6 ps on the same registers, and the
 # setup repair won it back by resizing alone.
-log_cmd repair_design -verbose
+# The resizer stops on RSZ-0074 where the global route of a net no
+# longer reaches all of its pins after detailed routing (alpha2[13] in
+# run R12). Such a net is held out of the repair, which is run again.
+set held_out {}
+for { set attempt 1 } { $attempt <= 20 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { repair_design -verbose } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output all net_name] } {
+    error $message
+  }
+  set net [get_nets -quiet $net_name]
+  if { $net == "" || [lsearch -exact $held_out $net_name] >= 0 } {
+    error "ECO: RSZ-0074 on $net_name, which cannot be held out"
+  }
+  lappend held_out $net_name
+  set_dont_touch $net
+  utl::report "ECO slew repair stopped on RSZ-0074, net $net_name held out"
+}
+if { $failed } {
+  error "ECO: slew repair stopped on RSZ-0074 on 20 nets"
+}
 ofe_eco_summary slew
 
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
