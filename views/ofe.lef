@@ -2495,31 +2495,31 @@ MACRO ofe
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER LVTP ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER SLVTN ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER SLVTP ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M1 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M2 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M3 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M4 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M5 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M6 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M7 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M8 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
     LAYER M9 ;
-     RECT  0 0 293.868 227.084 ;
+     RECT  0 0 293.868 227.499 ;
   END
 END ofe
 END LIBRARY
