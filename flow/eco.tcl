@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------
-# eco.tcl  post-route hold repair and legalization
+# eco.tcl  post-route slew and hold repair, legalization
 # ---------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 source $::env(OFE_FLOW_DIR)/checks.tcl
 source $::env(OFE_FLOW_DIR)/eco_summary.tcl
+source $::env(OFE_FLOW_DIR)/slew_repair.tcl
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -34,36 +35,21 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew, guarded
-# Slew is repaired on the extracted wires with the nets of every path
-# within 75 ps of the setup limit held out, since the buffers that a
-# slew repair puts on a near-critical net can cost more delay than the
-# sharper edge saves. Without the guard, run R9a lost 61.6 ps of setup
-# on u_refine/g_lane[3].u_lane/delta_u_b. R9b held the nets of each
-# endpoint's worst path within 75 ps, kept setup and left 51 of 202
-# slew violations, all on held nets. Here a net is held when its
-# driver's worst slack is within 75 ps, which covers those paths, since
-# the path-point query stopped on STA-2204 in a session with both
-# corners loaded.
-set guarded {}
-foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-  set slack [get_property $pin slack_max]
-  if { $slack != "INF" && $slack < 75 } {
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net != "" } {
-      dict set guarded [get_full_name $net] $net
-    }
-  }
-}
-utl::report "ECO nets held out of the slew repair: [dict size $guarded]"
-if { [dict size $guarded] > 0 } {
-  set_dont_touch [dict values $guarded]
-}
+# Slew
+# Slew is repaired on the extracted wires without a guard, and a setup
+# repair without buffer removal follows. Run R9a lost 61.6 ps of setup
+# on u_refine/g_lane[3].u_lane/delta_u_b in the slew repair, and its
+# setup repair, which could remove buffers, ended at -14.2 ps. R9b and
+# R11 then held the nets within 75 ps of the setup limit out of the
+# repair, which left 51 slew pins on held nets. On R11's routed block
+# the unguarded repair lost 20.6 ps on the same registers, and the
+# setup repair won it back by resizing alone.
 log_cmd repair_design -verbose
-if { [dict size $guarded] > 0 } {
-  unset_dont_touch [dict values $guarded]
-}
 ofe_eco_summary slew
+
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
+  -repair_tns 100 -verbose
+ofe_eco_summary setup
 
 # Hold
 # Setup is met on the routed database, so hold misses are repaired
@@ -78,6 +64,12 @@ unset_dont_use $hold_cells
 log_cmd repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin 0 -verbose
 set_dont_use $hold_cells
+
+# Output ports
+# Within 80% of the limit, as at global route. This comes after the
+# last resizer command, because a swap between them left the buffers
+# that repair_design had added without delay.
+ofe_upsize_port_buffers [expr {0.8 * 75.0}]
 
 ofe_eco_summary repaired
 
