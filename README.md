@@ -71,7 +71,12 @@ figure. The main ones follow, with what R11 has shown of each.
   and 89 pins are over at SS on the extracted routed block before the
   ECO. The ECO's slew repair holds the nets whose driver is within
   75 ps of the setup limit, because run R9a lost 61.6 ps of setup
-  without that guard, and it left 51, all on held nets.
+  without that guard, and it left 51, all on held nets. On copies of
+  R11's databases (runs T1 and T2) the global-route stage and the ECO
+  now leave no data pin over 75 ps at SS or FF, with setup at +0.5 ps
+  and +3.6 ps. These are estimates, since no reroute or sign-off has
+  run on them. The six clock pins left, four trunk buffer inputs and
+  two SRAM clock pins, need the clock tree stage.
 - Hold at FF: +1.2 ps in R8. R11 repaired hold with 10 ps of margin on
   global-route parasitics, and extraction still read -0.2 ps at FF on
   two endpoints, so the margin at global route does not carry to the
