@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# global_route_post.tcl  gates and timing after global route
+# global_route_post.tcl  transition repair, gates and timing after global route
 # ---------------------------------------------------------------
 
 source $::env(OFE_FLOW_DIR)/checks.tcl
@@ -37,9 +37,10 @@ log_cmd global_route -end_incremental -allow_congestion \
 # The buffers of the design-rule repair on near-critical nets cost
 # setup (33 ps on u_refine delta_u_b in the trials). The setup repair
 # must not remove buffers, because that undid 20 of the slew repairs.
+# It takes 5 ps of margin, because legalization and the incremental
+# route after it took the stage from +0.1 to -1.3 ps in run T1.
 log_cmd estimate_parasitics -global_routing
-log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
-  -repair_tns 100 -verbose
+log_cmd repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -verbose
 
 # Port buffers that still miss the target after their move are upsized
 # after the last resizer command.
