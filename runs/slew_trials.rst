@@ -58,6 +58,7 @@ G4     G1, port buffers upsized, setup repair      +0.5, 0           +28.3, +9.5
        without buffer removal
 G7     port buffers moved to their ports, then G4  +0.5, 0           +28.3, +9.5   0, 0        50, 17
 G6     G7 with a slew margin of 10%                -1.0, -5.1        +24.8, +4.3   0, 0        50, 17
+G10    G7 with 5 ps of setup margin                +5.1, 0           +28.3, +9.5   0, 0        50, 17
 =====  ==========================================  ================  ============  ==========  ==========
 
 The second design-rule repair mended every data net inside the block
@@ -78,6 +79,21 @@ slack to ``m_axis_tdata[62]`` fell from +79.2 to +38.1 ps. A buffer that
 still misses 60 ps after its move is upsized after the last resizer
 command. With the target lowered to 40 ps to exercise that path (trial
 G9), 42 buffers moved, one was upsized, and the figures equalled G7's.
+A session with the TT libraries alone read 35 data pins over 75 ps on
+R11's database and none after G7, with 17 clock pins in both.
+
+The stage then ran in full with 30d50ce from R11's tree database, at
+two threads in 66 minutes and 4.1 GB. Its own repair gave R11's counts
+again (242 buffers for slew, 1,571 for hold), and the hook moved 11 port
+buffers and mended 22 nets with 40 buffers, which left no data pin over
+75 ps. The setup repair ended at +0.1 ps, but legalization and the
+incremental route after it lost 1.4 ps::
+
+    Timing after global_route: setup WNS -1.3 ps, TNS -2.4 ps, hold WNS 0.0 ps
+
+Commit 5080489 therefore gives the setup repair 5 ps of margin (G10).
+On R11's database it repaired 43 endpoints, resized 112 cells, added
+10 buffers and ended at +5.1 ps, with hold unchanged.
 
 Extraction against global route
 ===============================
@@ -193,8 +209,9 @@ pins over 75 ps at global route (leaf buffer inputs and the
 Not checked
 ===========
 
-- TT was not loaded. Sign-off found 10 pins at TT in R11, the six
-  clock pins above, three ``delta_u_b`` D pins and ``m_axis_tdata[58]``.
+- TT was read at global route only. Sign-off found 10 pins at TT in
+  R11, the six clock pins above, three ``delta_u_b`` D pins and
+  ``m_axis_tdata[58]``, so the ECO at TT is not measured.
 - The ECO's changed nets were neither rerouted nor extracted, because
   the router needs about 48 GB. Their figures are estimates from
   global routes, whose transitions were up to 1.48 times shorter than

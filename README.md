@@ -73,7 +73,7 @@ figure. The main ones follow, with what R11 has shown of each.
   75 ps of the setup limit, because run R9a lost 61.6 ps of setup
   without that guard, and it left 51, all on held nets. On copies of
   R11's databases (runs T1 and T2) the global-route stage and the ECO
-  now leave no data pin over 75 ps at SS or FF, with setup at +0.5 ps
+  now leave no data pin over 75 ps at SS or FF, with setup at +5.1 ps
   and +3.6 ps. These are estimates, since no reroute or sign-off has
   run on them. The six clock pins left, four trunk buffer inputs and
   two SRAM clock pins, need the clock tree stage.
