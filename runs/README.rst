@@ -85,6 +85,7 @@ R11  e2a5eb1  sign-off, extracted  +7.2      0          +8.9  n/a       0 rules 
 T1   30d50ce  global route trial   +0.5      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
 T1   30d50ce  global route         -1.3      -2.4       +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
 T1   5080489  global route trial   +5.1      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
+T1   5080489  global route         +4.8      0          +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
 T2   7c2fc4c  ECO trial            +3.6      0          +0.9  n/a       n/a       0 data slew pins     ``slew_trials.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ================
 
@@ -116,8 +117,8 @@ Commits e53071c and a4e547f are not in the history of ``main``
 
 Runs T1 and T2 repaired copies of R11's global-route and routed
 databases in sessions of their own, outside make, with the scripts of
-their commits. T1's global route row is the full stage from R11's tree
-database (``slew_trials.rst``).
+their commits. T1's global route rows are the full stage from R11's
+tree database (``slew_trials.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5

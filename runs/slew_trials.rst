@@ -93,7 +93,11 @@ incremental route after it lost 1.4 ps::
 
 Commit 5080489 therefore gives the setup repair 5 ps of margin (G10).
 On R11's database it repaired 43 endpoints, resized 112 cells, added
-10 buffers and ended at +5.1 ps, with hold unchanged.
+10 buffers and ended at +5.1 ps, with hold unchanged. The full stage
+ran again with it, at three threads in 58 minutes and 4.0 GB. The setup
+repair resized 116 cells and added 9 buffers, and the stage ended at
++4.8 ps of setup and +9.5 ps of hold, with no data pin over 75 ps and
+the 50 clock pins as before.
 
 Extraction against global route
 ===============================
