@@ -133,7 +133,8 @@ plusargs (``test=NAME``).
        below M5, 278 um of it pin access, against 17,384 um on M5 to
        M7), which is open. On run R11's routed database before its ECO
        it fails on 2,337 pieces, nine in ten of them jogs under 0.6 um in
-       the via stacks beside the tree's buffers.
+       the via stacks beside the tree's buffers. On run R12's routed
+       database it fails on 2,660 pieces on 982 trunk nets, which is open.
    * - DR-13
      - The size limit of 100,000 cells lets synthesis hold up to 150,000.
      - not taken
@@ -202,4 +203,8 @@ plusargs (``test=NAME``).
        rounds (38 buffers). On run R11's tree (placement parasitics)
        the 457 port registers on ``clk`` lie between 14.8 ps before and
        9.7 ps after the mean at SS, 10.7 and 8.9 ps at TT, and 9.2 and
-       9.1 ps at FF.
+       9.1 ps at FF. R11's sign-off found the first flop of scan chain 6
+       56.6 ps early at SS, and the step counts the scan ports since
+       run R12. On R12's routed block the 467 port registers on ``clk``
+       lie between 7.5 ps before and 16.6 ps after the mean at SS, and
+       its sign-off port-register check passes at every corner.

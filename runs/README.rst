@@ -89,6 +89,19 @@ L4   e6e0b17  guides read          n/a       n/a        n/a   n/a       n/a     
 L5   e6e0b17  trunk pass 1         n/a       n/a        n/a   n/a       12        stopped, signal 11   ``clock_layer_trials.rst``
 L6   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       12        158 trunk pieces     ``clock_layer_trials.rst``
 L7   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       219       158 trunk pieces     ``clock_layer_trials.rst``
+T1   30d50ce  global route trial   +0.5      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
+T1   30d50ce  global route         -1.3      -2.4       +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
+T1   5080489  global route trial   +5.1      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
+T1   5080489  global route         +4.8      0          +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
+T2   7c2fc4c  ECO trial            +3.6      0          +0.9  n/a       n/a       0 data slew pins     ``slew_trials.rst``
+R12  9b05802  clock tree trial     -0.1      -0.1       0.0   n/a       n/a       11,746 hold buffers  ``r12_route.rst``
+R12  63acf6d  clock tree           -0.2      -0.2       0.0   n/a       n/a       9,594 hold buffers   ``r12_route.rst``
+R12  63acf6d  global route         0.0       0.0        +9.4  0         n/a       1,211,364 um wire    ``r12_route.rst``
+R12  63acf6d  detailed route 0     n/a       n/a        n/a   n/a       33k       n/a                  ``r12_route.rst``
+R12  63acf6d  detailed route 6     n/a       n/a        n/a   n/a       0         967,223 um wire      ``r12_route.rst``
+R12  a1cb007  ECO extracted        +12.0     0          +1.6  n/a       n/a       219 slew pins        ``r12_route.rst``
+R12  a1cb007  ECO route 5          +6.6      0          +1.5  n/a       0         48 slew pins         ``r12_route.rst``
+R12  570c874  sign-off, extracted  +6.6      0          +9.0  n/a       0 rules   45.3% of free core   ``r12_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -121,6 +134,18 @@ Runs L1 to L7 are trials of the detailed router on a 40 by 50 um
 window of R11's global-route database, with scripts that were not
 committed. Their pieces are those of the clock-layer check inside the
 window (``clock_layer_trials.rst``).
+
+The trial row of R12 built its tree without the raise step and with the
+scan ports left out of the port clock step, on scripts that were not
+committed, and its global route was stopped. Run R12 rebuilt from R11's
+placed database in a build folder of its own, with the tree stage of
+63acf6d, and its ECO ran on a1cb007, which differs from a8d77b4 only
+in the hold-out of nets that stop the slew repair (``r12_route.rst``).
+
+Runs T1 and T2 repaired copies of R11's global-route and routed
+databases in sessions of their own, outside make, with the scripts of
+their commits. T1's global route rows are the full stage from R11's
+tree database (``slew_trials.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
@@ -156,6 +181,7 @@ C17    ffa6c1a  .ci/run on a clean clone         9 passed, 0 failed, 33.0 minute
 C18    e6e0b17  .ci/run on a clean clone         9 passed, 0 failed, 16.7 minutes                      ``r11_route.rst``
 C19    e3701d2  .ci/run on a clean clone         9 passed, 0 failed, 19.7 minutes                      ``r11_route.rst``
 C20    7c6558c  .ci/run on a clean clone         9 passed, 0 failed, 18.3 minutes                      ``r11_route.rst``
+C21    570c874  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minutes                      ``r12_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

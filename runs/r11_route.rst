@@ -333,6 +333,8 @@ M3 are filled to 41% and 43%. Only 22 pieces are 2 um or longer (the
 longest 10.9 um on M4). The cause to remove is therefore the crowding
 of M2 to M4 beside the tree's buffers, for example by placement
 padding around them, not the routing of the trunk itself.
+Runs L1 and L2 (``clock_layer_trials.rst``) later showed the same
+pieces with every other net removed, so crowding is not the cause.
 
 Continuous integration
 ======================

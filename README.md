@@ -10,97 +10,98 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Routed block, run R11](runs/ofe_r11.png)
+![Routed block, run R12](runs/ofe_r12.png)
 
-The picture shows the routed block of run R11 after its ECO, with its
+The picture shows the routed block of run R12 after its ECO, with its
 standard cells coloured by unit: refinement red, cost array green, census blue, seeds
 orange, tile control purple, input port cyan, output packer magenta,
 register port light green, SRAM macros dark grey.
 
 ## Status
 
-The block is **not signed off**. Run R11 (`runs/r11_route.rst`) rebuilt
-it with `test_mode` buffered and repaired like every other input, spread
-clock leaves split, design-rule and timing repair on global-route
-parasitics, and the detailed router and the ECO reroute run to their
-own end, which both reached 0 violations. The sign-off command on R11's
-GDS (commit e2a5eb1's flow, 27 minutes at 12 threads) passed 23 checks,
-with routing, DRC and LVS clean and setup and hold met in both modes at
-SS, TT and FF. Its verdict read `SIGNOFF FAIL`: the pending rows of
-routing, DRC and LVS no longer had anything under them, and one port
-register is clocked 56.6 ps before the mean, against 45.5 ps. Those
-rows were removed and the new miss added to `signoff/pending`, which
-leaves data transition, clock transition and port skew open, and the
-command was not run again after that change. Of the project's own
-checks, the scan shift simulation, the four-state reset run and the
-layout figures pass, and the clock-layer check fails. Every figure below
-names its run, whose commit and record are in `runs/README.rst`.
+The block is **not signed off**. Run R12 (`runs/r12_route.rst`) rebuilt
+it from R11's placement with a rebalanced clock tree: each clock gate
+placed at the centre of its registers, a BUFx16f at the clock port, and
+early gates and leaves delayed to the arrival of the latest tenth of the
+registers. The ECO now repairs transition without a guard and wins the
+setup back by resizing. The sign-off command on R12's GDS (commit
+570c874, 27 minutes at 12 threads) passed 27 checks, with routing, DRC
+and LVS clean, setup and hold met in both modes at SS, TT and FF, and
+the port registers within 17 ps of their mean. Its verdict read
+`SIGNOFF FAIL` only because the pending row of port skew had nothing left
+under it. That row was removed, which leaves data and clock transition
+open in `signoff/pending`, and the command was not run again after that
+change. Of the project's own checks, the scan shift simulation, the
+four-state reset run and the layout figures pass, and the clock-layer
+check fails. Every figure below names its run, whose commit and record
+are in `runs/README.rst`.
 
-Runs R8 and R10 are the previous sign-off runs (`SIGNOFF OPEN` on
-routing, DRC, LVS, clock and data transition), and R8's database stays
-reproducible from 69f9d84.
+Run R11 is the previous sign-off run (the same items open, and port
+skew as well), and its record names the commits of its stages. The
+global-route stage's second transition repair (runs T1 and T2,
+`runs/slew_trials.rst`) is committed after R12 and has not run in a
+rebuild yet, so `make signoff` from this commit redoes R12 from global
+route on.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 to R11 builds. From there on an RTL change needs a reason from a
+of R1 to R12 builds. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
 The following table gives the targets against the measured figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R11 sign-off |
-| Setup at SS, aged, with OCV | met | +7.2 ps in mode func, extracted; met at TT and FF and in mode shift | R11 sign-off |
-| Hold at SS and FF | met | +25.1 ps at SS, +16.4 ps at TT, +8.9 ps at FF, extracted, in both modes | R11 sign-off |
-| Cells | about 50,000 | 119,226 at LANES = 5 (151,458 standard cells routed) | S3, R11 |
-| SLVT share | at most 32% of instances | 8.64% of the standard cells on the routed database (R8: 8.60%) | R11 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um; 45.2% of the core outside the macros routed | R11 |
-| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 354 to 503 ps (mean 419) and 149 ps skew at SS, mean 307 ps and 117 ps skew at TT, mean 255 ps and 101 ps skew at FF; port registers 9.3 ps before to 14.5 ps after the mean at SS; 11,272 hold buffers (R8: 117 ps skew at SS, 24 clock pins over 45 ps at TT) | R11 |
-| Max transition | 75 ps data, 45 ps clock | 51 pins over 75 ps at SS, 10 at TT, 9 at FF (worst 127 ps, a clock trunk buffer input); 9 clock pins over 45 ps at TT (worst 71.8 ps) | R11 sign-off |
-| Clock routing M5 to M7 | every clock net to the last buffer level | 529 trunk nets: 9,050 um on M5, 9,032 um on M6, 48 um on M7; 895 um on M2 to M4, of which 2,337 pieces lie outside pin access, so the clock-layer check fails | R11 |
-| Static IR drop | at most 2% a rail | 0.80% on VDD (5.6 mV), 0.69% on VSS at 132.5 mW, an estimate (typical corner, SRAM power as the specification states it) | R11 sign-off |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | F5, R11 sign-off |
-| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R11 |
+| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R12 sign-off |
+| Setup at SS, aged, with OCV | met | +6.6 ps in mode func, extracted; met at TT and FF and in mode shift | R12 sign-off |
+| Hold at SS and FF | met | +27.1 ps at SS, +16.6 ps at TT, +9.0 ps at FF, extracted, in both modes | R12 sign-off |
+| Cells | about 50,000 | 119,226 at LANES = 5 (151,135 standard cells routed) | S3, R12 |
+| SLVT share | at most 32% of instances | 8.90% of the standard cells on the routed database (R11: 8.64%) | R12 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um; 45.3% of the core outside the macros routed | R12 |
+| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 411 to 474 ps (mean 431) and 63 ps skew at SS, mean 319 ps and 55 ps skew at TT, mean 267 ps and 52 ps skew at FF; port registers 7.5 ps before to 16.6 ps after the mean at SS; 10,435 hold buffers (R11: 149 ps skew at SS, mean 419 ps, 11,272 hold buffers) | R12 |
+| Max transition | 75 ps data, 45 ps clock | 48 pins over 75 ps at SS, 4 at TT and FF (worst 93.1 ps, the clock pin of the SRAM `u_grad`); 5 clock pins over 45 ps at TT (worst 46.1 ps) | R12 sign-off |
+| Clock routing M5 to M7 | every clock net to the last buffer level | 982 trunk nets: 7,937 um on M5, 7,618 um on M6, 103 um on M7; 1,143 um on M2 to M4 (421 um of it pin access), with 2,660 pieces outside pin access, so the clock-layer check fails | R12 |
+| Static IR drop | at most 2% a rail | 1.19% on VDD, 1.52% on VSS at 137.3 mW, an estimate (typical corner, SRAM power as the specification states it) | R12 sign-off |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | F5, R12 sign-off |
+| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R12 |
 
 ## Open items
 
-Every miss of R8's sign-off run stands in `signoff/pending` with its
-figure. The main ones follow, with what R11 has shown of each.
+Every miss of R12's sign-off run stands in `signoff/pending` with its
+figure. The main ones follow.
 
-- Data transition: 202 pins over 75 ps at SS in R8, the worst on the
-  unbuffered `test_mode` net. In R11 `test_mode` drives a port buffer,
-  and 89 pins are over at SS on the extracted routed block before the
-  ECO. The ECO's slew repair holds the nets whose driver is within
-  75 ps of the setup limit, because run R9a lost 61.6 ps of setup
-  without that guard, and it left 51, all on held nets.
-- Hold at FF: +1.2 ps in R8. R11 repaired hold with 10 ps of margin on
-  global-route parasitics, and extraction still read -0.2 ps at FF on
-  two endpoints, so the margin at global route does not carry to the
-  routed block.
-- Clock tree (R8): 117 ps skew and 427 ps mean insertion at SS against
-  30 ps and about 300 ps, and 24 clock pins over 45 ps at TT. R11's trial
-  trees show where the insertion goes (a port buffer driving a long root
-  wire, and up to five delay buffers ahead of shallow gated subtrees) and
-  that tighter clustering only deepens the tree. Splitting the spread
-  leaves took the worst clock transition of the trial tree from 74.5 to
-  56.7 ps. The plan's trunk is not built.
-- Clock layers: 2,337 trunk wire pieces below M5 outside pin access on
-  R11's routed block (R8: 2,346). Nine in ten are jogs under 0.6 um in
-  the via stacks beside the tree's buffers, so the crowding of M2 to M4
-  beside them is the cause to remove. On global routes, some trunk nets
-  also detour (one runs about 270 um of guide for 80 um in a straight
-  line).
-- Routing, LVS and DRC (R8): 1,527 router violations left by the router
-  held to three passes, 83 LVS shorts and DRC in 4 rules. R11's router,
-  run to its own end, left none.
-- The router's memory peaks at 47.8 GB at 8 and 12 threads, in pass 0,
-  so `make detail-route` and `make eco` need a swap file on this
-  machine.
+- Data transition: 48 pins over 75 ps at SS and 4 at TT and FF in R12
+  (R11: 51, 10 and 9, R8: 202, 67 and 60). At TT and FF they are all
+  clock pins: the SRAM clock pins of `u_grad` and `u_ref_census_0` (93.1
+  and 90.4 ps at SS) and two loads of the refinement line buffer's root
+  clock net. Their wires set these transitions, and a BUFx24 driver
+  still gave 87 ps in a trial, so they need a buffer near the macro pin
+  or a shorter net from the tree. The other 41 at SS are data pins up to
+  84.4 ps, mostly in `u_refine/u_warp`, that the ECO's reroute brought
+  back over. The global-route stage's second repair, committed after
+  R12, took every data pin under the limit on R11's databases (runs T1
+  and T2), and has not run in a rebuild.
+- Clock transition: 5 clock pins over 45 ps at TT in R12, worst 46.1 ps
+  (R11: 9 pins, 71.8 ps, R8: 24 pins, 86.1 ps).
+- Clock layers: 2,660 trunk wire pieces below M5 outside pin access on
+  R12's 982 trunk nets (R11: 2,337 on 529). The router drops from M5 at
+  the first M4 track of each pin's routing cell whether or not other
+  nets are present (runs L1 and L2), so crowding is not the cause. A
+  trunk pass of its own with M2 to M4 kept out cut the pieces by 62% on
+  a window (L6 and L7) but has not run on the whole block.
+- Clock tree against the plan: 63 ps skew and 431 ps mean insertion at
+  SS in R12, against 30 ps and about 300 ps. R12 delays early groups to
+  the latest tenth, which halved the skew for 12 ps more insertion. The
+  plan's trunk is not built, and the specification has not been changed.
+- The router's memory peaks at 47 to 48 GB in pass 0, at 8 and 12
+  threads, so `make detail-route` and `make eco` need a swap file on
+  this machine.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
   port shows at LANES = 5 (`runs/f5_function.rst`).
-- The hand-off views in `views/` come from R11, which is not signed
-  off, and no release has been made.
+- The hand-off views in `views/` come from R12, which is not signed
+  off, and the integration notes (`doc/integration.rst`) still give
+  R11's figures. No release has been made.
 
 ## Test command
 
@@ -114,7 +115,7 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it. CI runs C18 to C20 took 16.7 to 19.7 minutes.
+and calls it. CI runs C18 to C21 took 16.7 to 22.7 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
@@ -142,7 +143,7 @@ with and without supply pins, the SPEF, the GDS and the SDC of both
 modes with the port delays resolved. The written SDC carries the slow
 corner's derates, aging included, and run R8's views took about 6
 minutes. The LEF and the three Liberty models are committed
-in `views/`, written from run R11's routed block, and `make signoff`
+in `views/`, written from run R12's routed block, and `make signoff`
 writes the views first so that the sign-off command can compare the two.
 
 Other targets: `make bench` (the function checks alone), `make xprop`,
