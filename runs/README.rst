@@ -182,6 +182,7 @@ C18    e6e0b17  .ci/run on a clean clone         9 passed, 0 failed, 16.7 minute
 C19    e3701d2  .ci/run on a clean clone         9 passed, 0 failed, 19.7 minutes                      ``r11_route.rst``
 C20    7c6558c  .ci/run on a clean clone         9 passed, 0 failed, 18.3 minutes                      ``r11_route.rst``
 C21    570c874  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minutes                      ``r12_route.rst``
+C22    e4e1767  .ci/run on a clean clone         9 passed, 0 failed, 17.1 minutes                      ``r12_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

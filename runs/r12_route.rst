@@ -302,4 +302,5 @@ Continuous integration
 ======================
 
 CI run C21 on 570c874 passed all 9 steps in 22.7 minutes, beside R12's
-sign-off run.
+sign-off run, and C22 on e4e1767, which adds the global-route stage's
+second repair and the records, in 17.1 minutes.
