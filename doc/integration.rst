@@ -10,13 +10,14 @@ Design
 The chip holds two copies of the block ``ofe``, one for each front camera.
 Each copy is the same hard block, with its own streams, register port,
 resets and scan chains, and nothing in the block ties the two together.
-The block is the routed database of run R11, whose stages and commits
-the run table lists. It is not signed off (section Estimates and open
-items).
+The block is the routed database of run R12 (clock tree of 63acf6d, ECO
+of a1cb007, sign-off on the tree of 570c874), whose stages the run table
+lists. It is not signed off (section Estimates and open items).
 
 ``make views`` writes the hand-off views of the routed block to
 ``build/views``. The LEF abstract and the three Liberty models are also
-committed in ``views/``, written from R11. The following table lists the
+committed in ``views/``, written from R12, and R12's sign-off run found
+them equal to the views that it rebuilt. The following table lists the
 views.
 
 ==================  ============================================================
@@ -31,7 +32,10 @@ SDC                 modes func and shift, port delays resolved
 ==================  ============================================================
 
 Every figure below names its run, and section Sources of the figures
-says how each was obtained. All of them come from R11's routed database.
+says how each was obtained. The figures of R12 come from its committed
+views, its sign-off run and the project's own checks in that run. The
+few that were not measured on R12 are marked with the run they come
+from.
 
 Pins
 ====
@@ -40,8 +44,8 @@ The 302 signal pins lie on the die boundary of the south and west edges,
 and the north and east edges have none. Each pin is 0.5 um long and one
 minimum wire wide (24 nm on M4 and M5, 32 nm on M6 and M7). Neighbouring
 pins alternate between two layers, so pins on one layer are two steps
-apart. The following table gives the groups, each in the order of its
-ports.
+apart. The following table gives the groups of R12's LEF abstract, each
+in the order of its ports.
 
 =====  ===============  =================================================  ====  ======  =========  ==================
 Edge   Group            Ports in order                                     Pins  Layers  Step (um)  Span (um)
@@ -53,7 +57,7 @@ south  input stream     ``s_axis_tdata[0]`` to ``[127]``,                  134  
                         ``s_axis_tvalid``, ``s_axis_tready``,
                         ``s_axis_tlast``, ``s_axis_tuser[0]`` to ``[2]``,
                         west to east
-west   clock and reset  ``clk`` above ``rst_n``, at mid-height             2     M6, M4  0.192      y 114.25 to 114.45
+west   clock and reset  ``clk`` above ``rst_n``, at mid-height             2     M6, M4  0.196      y 114.25 to 114.45
 west   register port    ``reg_clk``, ``reg_rst_n``, ``reg_req``,           81    M6, M4  0.192      y 114.64 to 130.00
                         ``reg_we``, ``reg_addr[0]`` to ``[11]``,
                         ``reg_wdata[0]`` to ``[31]``, ``reg_ack``,
@@ -71,19 +75,22 @@ M4 and the even bits of ``reg_rdata`` on M6. Below the clock pair,
 ``scan_en`` is on M6, ``test_mode`` on M4, and the even bits of
 ``scan_in`` and ``scan_out`` on M6.
 
-Coordinates are pin centres from the die's south-west corner, as the LEF
-abstract of R11 gives them. The step is the mean pitch of the group. The
-pin script spreads each group evenly and then moves every pin to the
-nearest routing track of its layer, so single steps range from 0.908 to
-1.004 um in the output group, from 0.428 to 0.524 um in the input group
-and from 0.188 to 0.196 um on the west edge.
+Coordinates are pin centres from the die's south-west corner. The step is
+the mean pitch of the group. The pin script spreads each group evenly and
+then moves every pin to the nearest routing track of its layer, so single
+steps range from 0.908 to 1.004 um in the output group, from 0.428 to
+0.524 um in the input group and from 0.188 to 0.196 um on the west edge.
+The pins of R12 are those of R11.
 
 Clock interface
 ===============
 
 ``clk`` (1.1 GHz) and ``reg_clk`` (200 MHz) are asynchronous to each
-other. Each clock pin drives a BUFx4 beside it, which is the root of the
-block's tree (the block plan, section Clock tree, scan and power grid).
+other. Each clock pin drives a BUFx16f placed beside it, whose output net
+is the root of the block's tree (the block plan, section Clock tree, scan
+and power grid). In the Liberty models the clock pins load the chip's
+driver with 2.58 fF (``clk``) and 2.59 fF (``reg_clk``), against 0.79 fF
+in R11, whose pins drove a BUFx4.
 
 Every port is timed against the clock edge at the block's registers, not
 at its clock pin (the interface specification, section Interface timing).
@@ -91,30 +98,30 @@ The reference is the mean latency of the clock's registers, each taken
 midway between its early and late arrival, with the SRAMs left out. The
 SDC places each port delay on the clock pin of the register whose latency
 lies nearest that mean, and it chooses the register afresh in every
-session, so it differs between corners. Its latency equals the mean
-within 0.02 ps at each corner.
+session, so it differs between corners.
 
 The following table gives the insertion of both clocks at their registers
-and the reference of the port budgets.
+and the reference of the port budgets in R12.
 
 ======  =======  =========  ========  =========  ========  =========  ==============
 Corner  Clock    Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Reference (ps)
 ======  =======  =========  ========  =========  ========  =========  ==============
-SS      clk      22,891     353.9     419.2      502.8     148.9      384.5
-SS      reg_clk  38         79.8      80.8       81.4      1.6        74.0
-TT      clk      22,891     262.5     307.1      379.1     116.6      287.9
-TT      reg_clk  38         58.5      59.4       60.1      1.6        55.7
-FF      clk      22,891     220.5     255.4      321.7     101.2      239.7
-FF      reg_clk  38         48.3      49.3       50.0      1.7        46.3
+SS      clk      22,891     410.5     431.2      473.5     63.0       395.5
+SS      reg_clk  38         78.8      79.2       79.6      0.7        71.8
+TT      clk      22,891     300.6     318.7      355.5     54.8       298.7
+TT      reg_clk  38         58.2      58.5       58.9      0.7        54.3
+FF      clk      22,891     249.4     267.1      301.3     52.0       250.7
+FF      reg_clk  38         48.6      48.9       49.3      0.7        45.6
 ======  =======  =========  ========  =========  ========  =========  ==============
 
 Min, mean and max are the late arrival of the rising edge at the register
 clock pins, with the SDC's derates (aging included at SS) and the SDC's
 BUFx2 driving the clock pin. The reference is lower than the late mean
-because it lies midway to the early arrival. All figures are of R11. The
-13 SRAM clock pins on ``clk`` arrive between 394.4 and 477.5 ps at SS,
-which is an estimate because their pin load comes from the typical-only
-view.
+because it lies midway to the early arrival. The sign-off command's own
+mean arrival of each clock equals the reference to 0.1 ps at every
+corner. The 13 SRAM clock pins on ``clk`` arrive between 414.3 and
+497.2 ps at SS, which is an estimate because their pin load comes from
+the typical-only view.
 
 The chip's tree must deliver the edge at its own stream registers one
 reference latency after the edge at the block's ``clk`` pin, and the edge
@@ -123,37 +130,40 @@ at its register-port registers one reference latency after the edge at
 driver at the pin replaces the SDC's BUFx2, and a weaker one lengthens the
 block's insertion.
 
-The flow's port clock step delays each register on a stream or register
-port path that is more than 15 ps early at SS. In R11 the 457 such
-registers on ``clk`` lie between 9.3 ps before and 14.5 ps after the
-reference at SS, and the 34 on ``reg_clk`` within 1 ps. The sign-off
+The flow's port clock step delays each register on a stream, register
+port or scan port path that is more than 15 ps early at SS. In R12 the
+467 such registers on ``clk`` lie between 7.5 ps before and 16.6 ps after
+the reference at SS, and the 35 on ``reg_clk`` within 0.4 ps. The sign-off
 command's port-skew check takes its own set of port registers, 419 on
-``clk`` in mode func, which holds the first flop of chain 6
-(``u_refine/tag1_cur_high``, behind ``scan_in[6]``). It finds that flop
-56.6 ps before the reference at SS, against 45.5 ps, and passes at TT
-and FF. The flop is on no stream or register-port path, so the miss
-touches only the timing of ``scan_in[6]``.
+``clk`` and 35 on ``reg_clk`` in mode func. Its worst register on ``clk``
+is ``u_axis_in/edge_word[115]``, 16.6 ps after the reference at SS against
+a limit of 45.5 ps, and the check passes at SS, TT and FF in both modes.
+R11's miss at the first flop of chain 6 (56.6 ps early) is gone, because
+the scan ports now take part in the port clock step.
 
 The Liberty models carry the clock tree paths of each clock, which are
-the earliest and the latest late arrival of the rising edge at its
-registers. The models are written without a driving cell at the clock
-pin, which is the only difference from the sessions of the table above.
-Their ``clk`` figures are lower by 45 to 48 ps at SS, 21 to 22 ps at TT
-and 18 ps at FF, and their ``reg_clk`` figures by 12 to 14 ps, 6 to 7 ps
-and 5 to 6 ps, which is what the SDC's BUFx2 adds at each clock pin. The
-following table gives them (R11).
+the earliest and the latest arrival of the rising edge at its registers.
+The models are written without a driving cell at the clock pin and with
+no source latency. The following table gives them (R12).
 
 ======  ========================  ========================
 Corner  ``clk`` min, max (ps)     ``reg_clk`` min, max (ps)
 ======  ========================  ========================
-SS      309.1, 455.1              65.9, 69.5
-TT      240.2, 357.9              51.1, 54.1
-FF      202.5, 304.1              42.7, 45.4
+SS      349.0, 441.3              57.7, 60.4
+TT      267.7, 340.6              45.5, 47.7
+FF      223.3, 287.2              38.9, 40.6
 ======  ========================  ========================
 
-The models include the block's insertion in their arcs, so the chip's
-timing with them needs none of these figures. The figures serve to
-balance the chip's tree.
+The ``reg_clk`` figures lie 19 to 21 ps below the table of insertion at
+SS, 11 to 13 ps at TT and 9 to 10 ps at FF. The ``clk`` minimum lies
+61.5 ps below at SS and the maximum 32.2 ps (TT 32.9 and 14.9 ps, FF 26.1
+and 14.1 ps). In R11 both ends of both clocks lay below the table by
+about what the SDC's BUFx2 adds at the clock pin (45 to 48 ps on ``clk``
+at SS). A driver adds the same to both ends, so it does not explain
+R12's different figures for the two ends of ``clk``, and their cause was
+not traced. The models include the block's insertion in their arcs, so
+the chip's timing with them needs none of these figures. The table of
+insertion above is the one to balance the chip's tree with.
 
 Port timing
 ===========
@@ -190,38 +200,38 @@ so that the chip's own drivers and tree apply, and the SS model carries
 the aging derate. Their arcs are counted from the edge at the block's
 clock pin and so include the block's insertion. A negative setup means
 that the data may arrive after the edge at the pin. The following table
-gives the worst setup and hold of each input group in the models of R11,
+gives the worst setup and hold of each input group in the models of R12,
 each the larger of rise and fall.
 
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 Group      Ports                                     Clock    Setup   Setup   Setup   Hold    Hold    Hold
                                                               SS      TT      FF      SS      TT      FF
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
-stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -159.2  -135.6  -121.3  263.9   210.6   181.8
+stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -142.3  -123.9  -112.2  260.3   210.5   186.4
            ``s_axis_tlast``, ``s_axis_tuser``,
            ``m_axis_tready``
-request    ``reg_req``                               reg_clk  26.4    13.8    8.1     10.9    12.6    16.6
-register   ``reg_we``, ``reg_addr``,                 clk      70.1    25.5    2.2     317.7   247.1   207.3
+request    ``reg_req``                               reg_clk  34.7    19.6    12.4    2.3     6.8     12.3
+register   ``reg_we``, ``reg_addr``,                 clk      59.7    16.6    -7.1    331.4   260.7   224.9
            ``reg_wdata[0]`` to ``[15]``
-reset      ``rst_n``                                 clk      -282.5  -225.0  -192.1  none    none    none
-reset      ``reg_rst_n``                             clk      -279.5  -223.2  -190.8  none    none    none
-reset      ``reg_rst_n``                             reg_clk  -6.4    -11.1   -12.0   none    none    none
-scan       ``scan_in[0]`` to ``[6]``                 clk      -179.7  -155.0  -138.5  240.2   196.6   171.6
-scan       ``scan_in[7]``                            reg_clk  9.3     1.7     -2.0    20.6    21.1    20.0
+reset      ``rst_n``                                 clk      -315.8  -252.0  -216.0  none    none    none
+reset      ``reg_rst_n``                             clk      -312.9  -250.2  -214.7  none    none    none
+reset      ``reg_rst_n``                             reg_clk  2.1     -5.2    -7.7    none    none    none
+scan       ``scan_in[0]`` to ``[6]``                 clk      -171.7  -150.2  -139.3  263.2   208.7   178.1
+scan       ``scan_in[7]``                            reg_clk  17.9    7.8     2.5     11.7    14.8    15.5
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 
 Values are in picoseconds. The following table gives the range of
 clock-to-output delay of each output group at a 5 fF load, again the
-larger of rise and fall (R11).
+larger of rise and fall (R12).
 
 =========  ========================================  =======  ==============  ==============  ==============
 Group      Ports                                     Clock    SS (ps)         TT (ps)         FF (ps)
 =========  ========================================  =======  ==============  ==============  ==============
-stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      527.2 to 753.1  393.2 to 569.5  318.6 to 466.9
+stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      531.1 to 741.6  397.9 to 565.9  324.3 to 468.3
            ``m_axis_tlast``, ``s_axis_tready``
-register   ``reg_ack``, ``reg_rdata``                reg_clk  199.2 to 240.0  142.9 to 174.1  111.3 to 136.7
-scan       ``scan_out[0]`` to ``[6]``                clk      584.3 to 716.0  437.2 to 532.6  354.9 to 430.0
-scan       ``scan_out[7]``                           reg_clk  232.6           166.6           129.5
+register   ``reg_ack``, ``reg_rdata``                reg_clk  190.3 to 231.5  136.7 to 168.2  106.7 to 132.6
+scan       ``scan_out[0]`` to ``[6]``                clk      561.0 to 718.4  420.5 to 533.8  342.1 to 430.7
+scan       ``scan_out[7]``                           reg_clk  223.6           160.3           125.0
 =========  ========================================  =======  ==============  ==============  ==============
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` go straight to core registers,
@@ -245,47 +255,60 @@ Power
 The following table gives the power of one copy. Leakage is given for
 the standard cells and the SRAM macros apart, because the macros have
 only a typical view and their figure is an estimate at every corner.
+R12's figures come from its sign-off run, which measures power at TT
+only. No session at SS or FF was run on R12, so the leakage at those
+corners is R11's and is marked so.
 
-=====================================  ================  ================  ================  ============
-Figure                                 SS                TT                FF                Run
-=====================================  ================  ================  ================  ============
-Power at the workload, sign-off        not measured      132.5 mW          not measured      R11 sign-off
-Power at the workload, Liberty only    not measured      93.1 mW           not measured      R11
-Leakage, standard cells                2.98 mW           0.38 mW           0.22 mW           R11
-Leakage, SRAM macros (estimate)        1.68 mW           1.68 mW           1.68 mW           R11
-Leakage, total                         4.66 mW           2.05 mW           1.90 mW           R11
-=====================================  ================  ================  ================  ============
+=====================================  ================  ================  ================
+Figure                                 SS                TT                FF
+=====================================  ================  ================  ================
+Power at the workload, sign-off        not measured      137.3 mW (R12)    not measured
+Power at the workload, Liberty only    not measured      99.3 mW (R12)     not measured
+Leakage, standard cells                2.98 mW (R11)     0.46 mW (R12)     0.22 mW (R11)
+Leakage, SRAM macros (estimate)        1.68 mW (R11)     1.68 mW (R12)     1.68 mW (R11)
+Leakage, total                         4.66 mW (R11)     2.13 mW (R12)     1.90 mW (R11)
+=====================================  ================  ================  ================
 
 The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest
-at SS, where the temperature is highest.
+at SS, where the temperature is highest. R12's TT leakage is read with
+the workload's switching activity, and R11's leakage without any, so the
+two columns differ in method as well as in run. R11's sessions gave
+0.38 mW of standard-cell leakage at TT.
 
 The sign-off figure is the sign-off command's power of the final netlist
 with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
-bench's workload run (22.0 us, 12 tiles). That run drives the engine at
-its full tile rate, whereas a camera loads it to 48.9% (the block plan,
-section Load). The power of the engine while it waits between tiles is
-not measured. The following table gives the command's split of the
-sign-off figure.
+bench's workload run (22.0 us, 12 tiles). Its switching activity covers
+every one of the 496,511 pins. That run drives the engine at its full
+tile rate, whereas a camera loads it to 48.9% (the block plan, section
+Load). The power of the engine while it waits between tiles is not
+measured. The following table gives the command's split of the sign-off
+figure in R12.
 
 ===============  ========
 Group            TT (mW)
 ===============  ========
-clock            16.7
+clock            21.5
 sequential       16.1
-combinational    20.9
+combinational    20.8
 SRAM macros      78.9
-total            132.5
+total            137.3
 ===============  ========
 
-The SRAM figure holds two parts. The macros' own typical-only Liberty
-gives 40.9 mW, about 3.1 mW for each, almost all of it internal power at
-the clock pin. The sign-off configuration adds the specification's SRAM
-power on top, 3 mW for each of the twelve 256x128 macros and 2 mW for the
-256x64 macro, 38.0 mW in all. Both parts are estimates. Because the
+The clock power is 4.8 mW above R11's (16.7 mW). R12's tree holds the 509
+buffers of its raise step, which delay its early register groups, and
+how the rise splits between them and the rest of the tree was not
+traced. The SRAM
+figure holds
+two parts. The macros' own typical-only Liberty gives 40.9 mW, about
+3.1 mW for each, almost all of it internal power at the clock pin. The
+sign-off configuration adds the specification's SRAM power on top, 3 mW
+for each of the twelve 256x128 macros and 2 mW for the 256x64 macro,
+38.0 mW in all. Both parts are estimates. The Liberty-only figure in the
+table above is the command's power without the added part. Because the
 Liberty view already draws about the specification's power, the sign-off
 figure may count the SRAMs twice, so the chip's budget should allow for
-any value between the Liberty-only figure and the sign-off figure.
+any value between 99.3 mW and 137.3 mW.
 
 Supply
 ======
@@ -312,27 +335,32 @@ x = 3.16 + 10.8 k um for ``VSS`` and x = 6.76 + 10.8 k um for ``VDD``,
 with k from 0 to 26, so each pair is 2.0 um apart and the first ``VSS``
 strap starts 0.2 um inside the core's west edge. The chip feeds them
 through V9 from straps on the pad layer, or with M9 wires in line with
-them.
+them. R12's LEF abstract gives these pins as R11's did.
 
-The static IR drop of R11 is 0.80% (5.61 mV) on ``VDD`` and 0.69%
-(4.81 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
-rail. The worst ``VDD`` point is at a clock trunk buffer near the south
-edge (x = 133.5, y = 3.5 um), and the worst ``VSS`` point near the
-north-west corner (x = 21.8, y = 217.6 um). The drop is an estimate,
-resting on the following assumptions:
+The static IR drop of R12 is 1.19% (8.33 mV) on ``VDD`` and 1.52%
+(10.6 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
+rail. The worst ``VDD`` point is at a clock buffer of the tree near the
+south edge (``clkbuf_raise_45886788``, x = 129.5, y = 4.1 um), and the
+worst ``VSS`` point at a buffer of the warp unit near the middle of the
+block (``u_refine/u_warp/place66489``, x = 109.2, y = 138.2 um). R11 gave
+0.80% and 0.69% at 132.5 mW. The drop rose by half on ``VDD`` and more
+than doubled on ``VSS``, while the power rose by 3.6%, and the cause was
+not traced. The drop is an estimate, resting on the following
+assumptions:
 
 * every M9 pin is an ideal source, because the sign-off configuration
   names no source points, so each net is fed over its 27 pin shapes,
-* the current is that of the sign-off power above, 132.5 mW at TT, which
+* the current is that of the sign-off power above, 137.3 mW at TT, which
   includes the SRAM power of both parts,
 * each 256x128 macro draws 3 mW and the 256x64 macro 2 mW beyond its
   Liberty power, as the specification states,
-* the layer resistances are those that the sign-off command takes from
-  the kit.
+* the layer resistances are those that the sign-off command sets, for
+  example 0.401 ohm a square on M8 and M9.
 
 The drop of the chip's own grid up to the M9 pins adds to the block's, so
 the chip's share and the block's must together stay within the chip's
-limit.
+limit. Against a limit of 2% on the sum, R12 leaves the chip 0.48% on
+``VSS`` and 0.81% on ``VDD``.
 
 Resets and test mode
 ====================
@@ -364,14 +392,17 @@ start is as follows.
    and discards every beat and sets STATUS.resync.
 
 A register request raised during a core reset waits without an
-acknowledge until the reset ends and then completes.
+acknowledge until the reset ends and then completes. In R12's sign-off
+run the bench's reset runs passed on the RTL and on the final netlist,
+and the four-state run found every control output known during reset and
+for 400 cycles after it.
 
 ``test_mode`` at 1 takes each reset straight from its pin, past the
 synchronizers, and holds ``s_axis_tready``, ``m_axis_tvalid`` and
 ``reg_ack`` low, so that neither stream nor the register port transfers.
 While both resets stay high the registers keep their values. A scan test
 is run in the following order, which the bench's ``test_mode`` run
-follows (run F4).
+follows. That run passed on the RTL and on R12's final netlist.
 
 1. Raise ``test_mode`` with both clocks running.
 2. Raise ``scan_en`` and shift (section Scan chains).
@@ -390,7 +421,7 @@ Scan chains
 The block has full scan, with the clock gates opened by ``scan_en``. Its
 22,929 flops are stitched into eight chains by placement, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives
-the chains of R11.
+the chains of R12.
 
 =========  ========  ===========  ===========================
 Chain      Clock     Flops        Pattern at ``scan_out``
@@ -406,26 +437,27 @@ QN only, so every flop inverts and a chain of odd length returns its
 pattern inverted. The longest chain loads in 3,271 shifts, or 32.7 us.
 The flow writes the order of every chain to its report
 ``build/flow/reports/scan_chains.txt``, which the pattern generator needs
-because the order follows placement. In R11 the scan shift simulation
+because the order follows placement. In R12 the scan shift simulation
 moved a 256-bit pattern through all eight chains of the final netlist,
-and mode shift met setup with 347 ps of slack at SS and hold with 8.9 ps
-at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is
-not one of the timed modes. The two copies bring 16 chains to the chip.
+and mode shift met setup with 356.0 ps of slack at SS and hold with
+9.0 ps at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at
+1, is not one of the timed modes. The two copies bring 16 chains to the
+chip.
 
 Two copies on the chip
 ======================
 
 Each copy is a rectangle of 296.03 x 228.69 um (die area 67,698.6 um^2),
-with a core of 291.71 x 224.37 um inset by 2.16 um, the same in R11 as in
-R8. The block uses M1 to M7 for signals and M8 and M9 for its supply,
-which also has straps on M5 and M6.
+with a core of 291.71 x 224.37 um inset by 2.16 um (R12). The block uses
+M1 to M7 for signals and M8 and M9 for its supply, which also has straps
+on M5 and M6.
 
-The LEF abstract blocks M1 to M9 and the threshold-voltage layers over
-x = 0 to 293.87 um and y = 0 to 227.08 um, which is the die less a strip
-of 2.16 um along the east edge and 1.61 um along the north edge. The
-block has no shape in those strips, so the chip's router may use them.
-Over the rest of the block the chip can route only on the pad layer,
-for example its supply straps.
+The LEF abstract of R12 blocks M1 to M9 and the threshold-voltage layers
+over x = 0 to 293.87 um and y = 0 to 227.50 um, which is the die less a
+strip of 2.16 um along the east edge and 1.19 um along the north edge
+(R11: 1.61 um). The chip's router may use those strips. Over the rest of
+the block the chip can route only on the pad layer, for example its
+supply straps.
 
 The following table gives the effect of each orientation.
 
@@ -468,62 +500,62 @@ The following figures rest on estimates:
 * SRAM layout. The macros have an abstract and no layout, so the GDS holds
   them as empty cells, and the chip's DRC and LVS can't see inside them.
 
-The block is not signed off. The sign-off command on R11's GDS ended
-``SIGNOFF FAIL`` with 23 checks passed. Routing, DRC and LVS are clean,
-and setup and hold are met in both modes at SS, TT and FF (setup +7.2 ps
-at SS, hold +8.9 ps at FF). The following misses stay open and go with
-R11's GDS into a chip built from it:
+The block is not signed off. The sign-off command on R12's GDS ended
+``SIGNOFF FAIL`` with 27 checks passed. Routing is clean, DRC and LVS
+pass, and setup and hold are met in both modes at SS, TT and FF (setup
++6.6 ps at SS, hold +9.0 ps at FF). The verdict failed on the clock check
+only because its pending row of port skew had nothing left under it. That
+row was removed afterwards, and the command has not been run on the new
+list. The following misses stay open and go with R12's GDS into a chip
+built from it:
 
-* data transition, with 51 pins over 75 ps at SS (worst 127 ps, at the
-  input of a clock trunk buffer),
-* clock transition, with 9 clock pins over 45 ps at TT (worst 71.8 ps),
-* port skew, with the first flop of chain 6 clocked 56.6 ps before the
-  reference at SS (section Clock interface),
-* clock layers, with 2,337 pieces of trunk wire below M5 outside pin
-  access.
+* data transition, with 48 pins over 75 ps at SS and 4 at TT and FF,
+  worst 93.1 ps at the clock pin of the SRAM ``u_grad``. At TT and FF
+  they are the SRAM clock pins of ``u_grad`` and ``u_ref_census_0`` and
+  two loads of the refinement line buffer's root clock net, and at SS
+  also 41 data pins up to 84.4 ps, mostly in the warp unit,
+* clock transition, with 5 of 22,929 clock pins over 45 ps at TT (worst
+  46.1 ps),
+* clock layers, with 2,660 pieces of trunk wire below M5 outside pin
+  access on 982 trunk nets (1,143 um of trunk wire on M2 to M4, 421 um of
+  it pin access, against 15,657 um on M5 to M7).
 
-The power at SS and FF and the power of the waiting engine are not
-measured. The pending list was brought to R11's figures after the
-sign-off run, and the command has not been run on that list since.
+The DRC deck of the flow ran on 138 of the die's 690 windows, and 55,733
+markers in 17 rules that stock blocks also break were not judged. The kit
+has no LVS deck, so the command traced the GDS's metal and vias to the
+cells' pins and extracted no device. The power at SS and FF, the leakage
+of R12 at SS and FF and the power of the waiting engine are not measured.
 
 Sources of the figures
 ======================
 
-Every figure in these notes is of R11's routed database. The following
-table gives the source of each.
+The following table gives the source of each figure of R12.
 
 =========================  ==================================================================
 Figures                    Source
 =========================  ==================================================================
-pins and blockages         the LEF abstract ``views/ofe.lef``
+pins, blockages, straps    the LEF abstract ``views/ofe.lef``
 clock insertion            the layout figures script (``flow/figures.py``) run by
-                           ``tests/signoff.sh`` on R11, one timing session for each corner
+                           ``tests/signoff.sh`` on R12, one timing session for each corner
 port registers             the same script, and the sign-off command's port-skew check
-reference latency          the same script, the sign-off command's clock arrival figures and
-                           ``mean_clock_arrival`` in the sessions below
+reference latency          the same script, and the sign-off command's clock arrival figures
 Liberty arcs               ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
                            tables read at 5 fF
-sign-off power, IR drop    the sign-off command on R11, its power and IR reports and its
-                           table of the power of each instance
-leakage, Liberty power     one OpenROAD session for each corner, described below
+power, TT leakage, IR      the sign-off command on R12, its power and IR reports and its
+drop                       table of the power of each instance
+slack, transition, DRC,    the sign-off command's report on R12
+LVS
 scan chains                the flow's ``scan_chains.txt`` and the scan shift simulation of
-                           ``tests/signoff.sh`` on R11
+                           ``tests/signoff.sh`` on R12
+clock layers               the clock-layer report (``flow/clock_report.py``) of
+                           ``tests/signoff.sh`` on R12
 =========================  ==================================================================
 
-Each of the sessions for leakage reads only the graded Liberty of its
-corner, as ``flow/config.mk`` lists it (LVT and SLVT cells, with the
-typical-only fakeram views), then ``build/flow/results/6_final.odb``, the
-flow's ``6_final.spef`` and the func SDC with ``SIGNOFF_ROLE`` set to the
-corner, and runs ``report_power``. One corner is loaded at a time,
-because with several corners loaded OpenSTA mixes their latencies. The
-leakage is read without switching activity. For the TT power, the session
-first loads the activity that the sign-off command took from the bench's
-workload run on the final netlist
-(``build/signoff/ofe/activity/activity.tcl``), which annotates 98% of
-the pins and
-leaves the rest at the default. Its 93.1 mW lies 1.4 mW below the
-command's power without the added SRAM power (94.5 mW). The two differ
-in their parasitics (the flow's SPEF against the command's own
-extraction), in their Liberty set and in those 2% of pins. The sessions
-also repeat the register arrival and the reference of the figures script
-to 0.1 ps. They are not part of the flow.
+No timing or power session of its own was run on R12 for these notes.
+The leakage at SS and FF is R11's, from one OpenROAD session for each
+corner on R11's routed database. Each of those sessions read only the
+graded Liberty of its corner, as ``flow/config.mk`` lists it, then the
+routed database, the flow's SPEF and the func SDC with ``SIGNOFF_ROLE``
+set to the corner, and ran ``report_power`` without switching activity.
+One corner was loaded at a time, because with several corners loaded
+OpenSTA mixes their latencies.
