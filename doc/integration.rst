@@ -531,25 +531,24 @@ Sources of the figures
 
 The following table gives the source of each figure of R12.
 
-=========================  ==================================================================
-Figures                    Source
-=========================  ==================================================================
-pins, blockages, straps    the LEF abstract ``views/ofe.lef``
-clock insertion            the layout figures script (``flow/figures.py``) run by
-                           ``tests/signoff.sh`` on R12, one timing session for each corner
-port registers             the same script, and the sign-off command's port-skew check
-reference latency          the same script, and the sign-off command's clock arrival figures
-Liberty arcs               ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
-                           tables read at 5 fF
-power, TT leakage, IR      the sign-off command on R12, its power and IR reports and its
-drop                       table of the power of each instance
-slack, transition, DRC,    the sign-off command's report on R12
-LVS
-scan chains                the flow's ``scan_chains.txt`` and the scan shift simulation of
-                           ``tests/signoff.sh`` on R12
-clock layers               the clock-layer report (``flow/clock_report.py``) of
-                           ``tests/signoff.sh`` on R12
-=========================  ==================================================================
+===========================  ==================================================================
+Figures                      Source
+===========================  ==================================================================
+pins, blockages, straps      the LEF abstract ``views/ofe.lef``
+clock insertion              the layout figures script (``flow/figures.py``) run by
+                             ``tests/signoff.sh`` on R12, one timing session for each corner
+port registers               the same script, and the sign-off command's port-skew check
+reference latency            the same script, and the sign-off command's clock arrival figures
+Liberty arcs                 ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
+                             tables read at 5 fF
+power, TT leakage, IR drop   the sign-off command on R12, its power and IR reports and its
+                             table of the power of each instance
+slack, transition, DRC, LVS  the sign-off command's report on R12
+scan chains                  the flow's ``scan_chains.txt`` and the scan shift simulation of
+                             ``tests/signoff.sh`` on R12
+clock layers                 the clock-layer report (``flow/clock_report.py``) of
+                             ``tests/signoff.sh`` on R12
+===========================  ==================================================================
 
 No timing or power session of its own was run on R12 for these notes.
 The leakage at SS and FF is R11's, from one OpenROAD session for each
