@@ -88,9 +88,9 @@ Clock interface
 ``clk`` (1.1 GHz) and ``reg_clk`` (200 MHz) are asynchronous to each
 other. Each clock pin drives a BUFx16f placed beside it, whose output net
 is the root of the block's tree (the block plan, section Clock tree, scan
-and power grid). In the Liberty models the clock pins load the chip's
-driver with 2.58 fF (``clk``) and 2.59 fF (``reg_clk``), against 0.79 fF
-in R11, whose pins drove a BUFx4.
+and power grid). In R12's SS model the clock pins load the chip's driver
+with 2.58 fF (``clk``) and 2.59 fF (``reg_clk``), and in the FF model with
+up to 3.08 fF, against 0.79 fF at SS in R11, whose pins drove a BUFx4.
 
 Every port is timed against the clock edge at the block's registers, not
 at its clock pin (the interface specification, section Interface timing).
@@ -296,19 +296,17 @@ total            137.3
 ===============  ========
 
 The clock power is 4.8 mW above R11's (16.7 mW). R12's tree holds the 509
-buffers of its raise step, which delay its early register groups, and
-how the rise splits between them and the rest of the tree was not
-traced. The SRAM
-figure holds
-two parts. The macros' own typical-only Liberty gives 40.9 mW, about
-3.1 mW for each, almost all of it internal power at the clock pin. The
-sign-off configuration adds the specification's SRAM power on top, 3 mW
-for each of the twelve 256x128 macros and 2 mW for the 256x64 macro,
-38.0 mW in all. Both parts are estimates. The Liberty-only figure in the
-table above is the command's power without the added part. Because the
-Liberty view already draws about the specification's power, the sign-off
-figure may count the SRAMs twice, so the chip's budget should allow for
-any value between 99.3 mW and 137.3 mW.
+buffers of its raise step, which delay its early register groups, and how
+the rise splits between them and the rest of the tree was not traced. The
+SRAM figure holds two parts. The macros' own typical-only Liberty gives
+40.9 mW, about 3.1 mW for each, almost all of it internal power at the
+clock pin. The sign-off configuration adds the specification's SRAM power
+on top, 3 mW for each of the twelve 256x128 macros and 2 mW for the 256x64
+macro, 38.0 mW in all. Both parts are estimates. The Liberty-only figure
+in the table above is the command's power without the added part. Because
+the Liberty view already draws about the specification's power, the
+sign-off figure may count the SRAMs twice, so the chip's budget should
+allow for any value between 99.3 mW and 137.3 mW.
 
 Supply
 ======

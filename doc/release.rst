@@ -64,14 +64,13 @@ electrical                                                open          transiti
 frozen, antenna, levels, faults, record                   n/a           see below
 ========================================================  ============  ==========================================
 
-The clock check failed only on its pending row of port skew, since R12
-met port skew. The row was removed after the run, and the command has not
-been run on the list that remains. By R12's items that list would give
-``SIGNOFF OPEN``. The
-checks without a verdict had nothing to judge. The configuration freezes
-nothing, the kit has no antenna rules, the block holds no hardened block,
-the faults are planted only at a release, and ``--record`` wrote the
-figures instead of comparing them.
+The clock check failed only on its pending row of port skew, since R12 met
+port skew. The row was removed after the run, and the command has not been
+run on the list that remains. By R12's items that list would give
+``SIGNOFF OPEN``. The checks without a verdict had nothing to judge. The
+configuration freezes nothing, the kit has no antenna rules, the block
+holds no hardened block, the faults are planted only at a release, and
+``--record`` wrote the figures instead of comparing them.
 
 The project's own checks ran beside the command on R12. The scan shift
 simulation passed on all eight chains, the four-state reset run and the
@@ -85,8 +84,8 @@ Figure                        Specification           R12
 setup at SS, aged, with OCV   met at 909 ps           +6.6 ps, mode func
 hold at SS and FF             met                     +27.1 ps at SS, +9.0 ps at FF
 tile period                   2,048 cycles or fewer   1,766.5 cycles
-data transition               75 ps                   48 pins over at SS, 4 at TT and FF
-clock transition              45 ps at TT             5 pins over, worst 46.1 ps
+data transition               75 ps on data nets      48 pins over at SS, 4 at TT and FF
+clock transition              45 ps on clock nets     5 pins over at TT, worst 46.1 ps
 clock trunks on M5 to M7      every trunk net         2,660 pieces below M5 (fails)
 SLVT share                    32% at most             8.90%
 static IR drop (estimate)     2% a rail               1.19% ``VDD``, 1.52% ``VSS``
