@@ -99,9 +99,10 @@ figure. The main ones follow.
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
   port shows at LANES = 5 (`runs/f5_function.rst`).
-- The hand-off views in `views/` come from R12, which is not signed
-  off, and the integration notes (`doc/integration.rst`) still give
-  R11's figures. No release has been made.
+- The hand-off views in `views/` and the integration notes
+  (`doc/integration.rst`) are R12's, which is not signed off. No release
+  has been made. The release notes (`doc/release.rst`) give R12's state,
+  the checksums of its views and GDS, and what a release run needs.
 
 ## Test command
 
@@ -166,7 +167,7 @@ four-state run, the scan shift simulation and the unit benches in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the block plan (specification, load analysis), interface, integration notes, design review table, grade |
+| `doc/` | the block plan (specification, load analysis), interface, integration notes, release notes, design review table, grade |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking top-level testbench |
