@@ -269,12 +269,12 @@ Leakage, SRAM macros (estimate)        1.68 mW (R11)     1.68 mW (R12)     1.68 
 Leakage, total                         4.66 mW (R11)     2.13 mW (R12)     1.90 mW (R11)
 =====================================  ================  ================  ================
 
-The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and
-25 C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest
-at SS, where the temperature is highest. R12's TT leakage is read with
-the workload's switching activity, and R11's leakage without any, so the
-two columns differ in method as well as in run. R11's sessions gave
-0.38 mW of standard-cell leakage at TT.
+The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25
+C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest at
+SS, where the temperature is highest. R12's TT leakage is read with the
+workload's switching activity, and R11's leakage without any, so the TT
+column differs from the others in method as well as in run. R11's sessions
+gave 0.38 mW of standard-cell leakage at TT.
 
 The sign-off figure is the sign-off command's power of the final netlist
 with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
