@@ -49,6 +49,8 @@ proc ofe_leaf_nets { root } {
 }
 
 set block [ord::get_db_block]
+set ::ofe_sram_pin_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set ::ofe_sram_pin_gap   [expr {3 * [$block getDbUnitsPerMicron]}]
 foreach {name root_name} $::ofe_sram_clocks {
   set sram [$block findInst $name]
   set clock_pin [$sram findITerm clk]
@@ -94,6 +96,38 @@ foreach {name root_name} $::ofe_sram_clocks {
   $buffer setPlacementStatus PLACED
   utl::report [format "SRAM %s clocked from a copy of %s, %.1f um away" \
     $name [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+
+  # Buffer at the macro pin
+  # The wire's resistance into the pin's 25 fF sets the transition there.
+  # In run R12 the pins of u_grad and u_ref_census_0, 63 and 49 um from
+  # their copies, read 93 and 90 ps at SS and 89 and 86 ps at TT, and a
+  # BUFx24 copy still gave 87 ps. A second buffer just outside the pin
+  # side of the macro drives the pin, so the long wire carries only a
+  # buffer input.
+  if { $best_distance > $::ofe_sram_pin_reach } {
+    set macro_box [$sram getBBox]
+    set pin_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_pin_[regsub -all {[/\[\]]} $name _]"]
+    set pin_net [odb::dbNet_create $block "clknet_sram_pin_[regsub -all {[/\[\]]} $name _]"]
+    $pin_net setSigType CLOCK
+    foreach iterm [$pin_buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $clock_net
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $pin_net
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $pin_net
+    set buffer_width [[$leaf_buffer getMaster] getWidth]
+    if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+      set x [expr {[$macro_box xMin] - $::ofe_sram_pin_gap - $buffer_width}]
+    } else {
+      set x [expr {[$macro_box xMax] + $::ofe_sram_pin_gap}]
+    }
+    $pin_buffer setLocation $x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    utl::report "SRAM $name clock pin driven by a buffer beside the pin"
+  }
 }
 
 # ===============================================================
@@ -213,6 +247,143 @@ foreach net $leaf_nets {
   }
 }
 utl::report "Spread leaves split: $split_leaves, leaf buffer copies: $::ofe_split_count"
+
+# Leaf buffers at their registers
+# The tree builder leaves a leaf buffer at its branch point. In run R12
+# the buffer of one g_fetch_cur[0] leaf stood 41 um from its nine
+# registers, whose clock pins read 46.1 ps at TT. A leaf buffer more
+# than 12 um from the centre of its registers is moved there, which puts
+# the wire on its input, where it drives one pin.
+set leaf_reach [expr {12 * [$block getDbUnitsPerMicron]}]
+set moved_leaves 0
+foreach net $leaf_nets {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { ![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]
+         && ![string match clkload* [[$iterm getInst] getName]] } {
+      set registers_only 0
+      break
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if { !$registers_only || [llength $xs] == 0 } {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set leaf_buffer [$driver getInst]
+  lassign [$leaf_buffer getLocation] buffer_x buffer_y
+  if { abs($buffer_x - $x) + abs($buffer_y - $y) > $leaf_reach } {
+    $leaf_buffer setLocation $x $y
+    $leaf_buffer setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+utl::report "Leaf buffers moved to their registers: $moved_leaves"
+
+# ===============================================================
+# Wide branch nets
+# ===============================================================
+# The root buffer of a gated subtree can drive 16 buffers spread over
+# 116 um (the refinement line buffer in run R12, whose loads read 76 to
+# 83 ps at SS). A buffer-driven net with at least 8 loads spread over
+# more than 90 um is split at the widest gap along its longer side, and
+# the far part gets a copy of the driver. Both drivers stand at the
+# centre of their parts, and each load keeps its number of stages.
+set ::ofe_wide_span  [expr {90 * [$block getDbUnitsPerMicron]}]
+set ::ofe_wide_loads 8
+
+proc ofe_split_wide { net } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if { [llength $loads] < $::ofe_wide_loads } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $width + $height <= $::ofe_wide_span } {
+    return 0
+  }
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for { set i 1 } { $i < [llength $loads] } { incr i } {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near [lrange $loads 0 [expr {$cut - 1}]]
+  set far [lrange $loads $cut end]
+
+  set branch_buffer [$driver getInst]
+  set input_net ""
+  foreach iterm [$branch_buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input_net [$iterm getNet]
+    }
+  }
+  incr ::ofe_wide_count
+  set buffer [odb::dbInst_create $block [$branch_buffer getMaster] "clkbuf_wide_$::ofe_wide_count"]
+  set far_net [odb::dbNet_create $block "clknet_wide_$::ofe_wide_count"]
+  $far_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $far_net
+    }
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+
+  foreach {inst part} [list $branch_buffer $near $buffer $far] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {1 + [ofe_split_wide $net] + [ofe_split_wide $far_net]}]
+}
+
+set ::ofe_wide_count 0
+set wide_nets 0
+foreach net $leaf_nets {
+  if { [ofe_split_wide $net] > 0 } {
+    incr wide_nets
+  }
+}
+utl::report "Wide branch nets split: $wide_nets, branch buffer copies: $::ofe_wide_count"
 
 # Long clock wires
 # Clock wires over 70 um get repeaters, which keeps the SRAM leaf nets
