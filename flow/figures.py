@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------
-# figures.py  layout figures, cell counts and clock arrival
+# figures.py  layout figures, cell counts, clock arrival, leakage
 # ---------------------------------------------------------------
 import argparse
 import collections
+import math
 import os
 import statistics
 import subprocess
@@ -168,6 +169,25 @@ close $output
 """
 
 
+# Leakage is read with the tool's default activity, since no workload
+# is loaded. The SRAMs are summed apart because their typical-only
+# view makes their figure an estimate at every corner.
+POWER_TCL = """
+set scene [sta::cmd_scene]
+set total [lindex [sta::design_power $scene] 2]
+set sram_count 0
+set sram_leakage 0.0
+foreach instance [get_cells -hierarchical -filter {{ref_name =~ fakeram*}}] {{
+  incr sram_count
+  set sram_leakage [expr {{$sram_leakage + [lindex [sta::instance_power $instance $scene] 2]}}]
+}}
+set output [open {out} w]
+puts $output "total - $total"
+puts $output "sram $sram_count $sram_leakage"
+close $output
+"""
+
+
 def tcl(design, command):
     design.evalTclString("set ::figures_status [catch {" + command + "} ::figures_result]")
     if design.evalTclString("set ::figures_status") != "0":
@@ -190,6 +210,7 @@ def arrivals_session(arguments):
     tcl(design, ARRIVALS_TCL.format(sdc=arguments.sdc, flow_dir=FLOW_DIR, parasitics=parasitics,
                                     out=arguments.arrivals))
     tcl(design, PORTS_TCL.format(out=arguments.ports))
+    tcl(design, POWER_TCL.format(out=arguments.power))
 
 
 def library_files(corner, expression):
@@ -210,6 +231,7 @@ def library_files(corner, expression):
 def run_session(arguments, corner, libraries, scratch):
     arrivals = os.path.join(scratch, f"{corner}.txt")
     ports = os.path.join(scratch, f"{corner}.ports.txt")
+    power = os.path.join(scratch, f"{corner}.power.txt")
     log = os.path.join(scratch, f"{corner}.log")
 
     # The SDC picks its derates by SIGNOFF_ROLE, so only the slow
@@ -219,7 +241,8 @@ def run_session(arguments, corner, libraries, scratch):
                                                  "platforms", "asap7"))
     command = ["openroad", "-python", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.abspath(__file__), "--odb", arguments.odb, "--sdc", arguments.sdc,
-               "--libraries", " ".join(libraries), "--arrivals", arrivals, "--ports", ports]
+               "--libraries", " ".join(libraries), "--arrivals", arrivals, "--ports", ports,
+               "--power", power]
     if arguments.spef:
         command += ["--spef", arguments.spef]
     with open(log, "w") as output:
@@ -228,11 +251,12 @@ def run_session(arguments, corner, libraries, scratch):
                                      timeout=SESSION_LIMIT)
         except subprocess.TimeoutExpired:
             raise Unreadable(f"{corner} timing session ran past {SESSION_LIMIT} s")
-    if process.returncode != 0 or not os.path.exists(arrivals) or not os.path.exists(ports):
+    written = all(os.path.exists(path) for path in (arrivals, ports, power))
+    if process.returncode != 0 or not written:
         with open(log) as output:
             tail = output.read().splitlines()[-5:]
         raise Unreadable(f"{corner} timing session failed:\n  " + "\n  ".join(tail))
-    return read_arrivals(corner, arrivals), read_ports(corner, ports)
+    return read_arrivals(corner, arrivals), read_ports(corner, ports), read_power(corner, power)
 
 
 def read_arrivals(corner, arrivals):
@@ -278,6 +302,29 @@ def read_ports(corner, ports):
     return means, found
 
 
+# A zero or missing leakage means that the corner's Liberty or its
+# session went wrong, so it stops the report.
+def read_power(corner, power):
+    found = {}
+    with open(power) as lines:
+        for line in lines:
+            if not line.strip():
+                continue
+            try:
+                kind, count, value = line.split()
+                found[kind] = (count, float(value))
+            except ValueError:
+                raise Unreadable(f"{corner}: unreadable leakage line: {line.strip()}")
+    if "total" not in found or "sram" not in found:
+        raise Unreadable(f"{corner}: leakage report incomplete in {power}")
+    total = found["total"][1]
+    count, sram = found["sram"]
+    cells = total - sram
+    if not (math.isfinite(total) and total > 0 and sram > 0 and cells > 0):
+        raise Unreadable(f"{corner}: leakage unreadable (total {total} W, SRAMs {sram} W over {count} macros)")
+    return {"cells": cells, "sram": sram, "total": total, "srams": int(count)}
+
+
 # ===============================================================
 # Report
 # ===============================================================
@@ -291,6 +338,7 @@ def main():
     parser.add_argument("--libraries")
     parser.add_argument("--arrivals")
     parser.add_argument("--ports")
+    parser.add_argument("--power")
     arguments = parser.parse_args()
     arguments.odb = os.path.abspath(arguments.odb)
     if arguments.spef:
@@ -358,7 +406,7 @@ def main():
     lines.append("Clock arrival at register and SRAM clock pins (ps), late rising edge with the SDC's derates")
     lines.append(f"{'corner':<9}{'clock':<9}{'sinks':<10}{'pins':>7}{'min':>9}{'mean':>9}{'max':>9}"
                  f"{'skew':>9}{'spread':>20}")
-    for corner, found, _ in sessions:
+    for corner, found, _, _ in sessions:
         for (clock, kind), times in sorted(found.items()):
             if clock == "none":
                 lines.append(f"{corner:<9}{'none':<9}{kind:<10}{len(times):>7}")
@@ -375,7 +423,7 @@ def main():
     lines.append("early and late at the active edge, SRAMs out of the mean, as the port budgets count it")
     lines.append(f"{'corner':<9}{'clock':<9}{'registers':>10}{'clock mean':>12}{'min':>9}{'mean':>9}{'max':>9}")
     ends = []
-    for corner, _, (means, found) in sessions:
+    for corner, _, (means, found), _ in sessions:
         for clock, reference in sorted(means.items()):
             registers = sorted(found.get(clock, []))
             if not registers:
@@ -390,6 +438,18 @@ def main():
     lines.append(f"{'corner':<9}{'clock':<9}{'end':<10}{'offset':>9}  register clock pin")
     for corner, clock, end, offset, pin in ends:
         lines.append(f"{corner:<9}{clock:<9}{end:<10}{offset:>+9.1f}  {pin}")
+
+    # Leakage
+    lines.append("")
+    lines.append("Leakage power (mW) of the standard cells and SRAM macros, each corner's Liberty, default activity")
+    lines.append(f"{'corner':<9}{'cells':>12}{'SRAMs':>12}{'total':>12}{'macros':>9}")
+    for corner, _, _, leakage in sessions:
+        if leakage["srams"] != counts.get("macros", 0):
+            raise Unreadable(f"{corner}: leakage of {leakage['srams']} SRAMs, "
+                             f"but the block has {counts.get('macros', 0)} macros")
+        lines.append(f"{corner:<9}{1e3 * leakage['cells']:>12.3f}{1e3 * leakage['sram']:>12.3f}"
+                     f"{1e3 * leakage['total']:>12.3f}{leakage['srams']:>9}")
+    lines.append("SRAM leakage is an estimate, since the macros' typical-only Liberty serves every corner.")
 
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as report:
