@@ -163,6 +163,14 @@ command = "bash tests/scan/run.sh build/flow/results/6_final.odb build/flow/repo
 says    = "FAIL  scan chain 3"
 release = true
 
+[[fault]]
+name    = "figures_no_sram_leakage"
+needs   = ["build/grade/*.lib", "build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
+build   = "python3 tests/faults/no_leakage.py --lib build/grade/fakeram_256x128.lib --lib build/grade/fakeram_256x64.lib"
+command = "openroad -no_splash -threads 2 -exit -python flow/figures.py --odb build/flow/results/6_final.odb --spef build/flow/results/6_final.spef --threads 2 --out build/figures.txt"
+says    = "slow: leakage unreadable"
+release = true
+
 # ===============================================================
 # Hand-off views
 # ===============================================================

@@ -124,7 +124,11 @@ command plants and expects to fail at a release (`signoff run
 --release`). The grade, case, four-state and floorplan faults were seen
 to fail. The scan-shift fault was seen to fail on the placed netlist
 only, and the clock-layer fault can be judged only once the clock-layer
-check passes on the routed block, which it does not yet.
+check passes on the routed block, which it does not yet. The layout
+figures fault removes the SRAM leakage from the graded Liberty. On
+R12's routed block the script stopped at the slow corner with exit code
+2 and wrote no report, in a run outside the sign-off command on a copy
+of the grade folder.
 
 `make signoff` rebuilds the block to GDS wherever a stage's inputs
 changed (each stage is stamped by the hash of its inputs), then runs
