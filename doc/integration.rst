@@ -252,29 +252,30 @@ with its SDC on the netlist and SPEF of the views.
 Power
 =====
 
-The following table gives the power of one copy. Leakage is given for
-the standard cells and the SRAM macros apart, because the macros have
-only a typical view and their figure is an estimate at every corner.
-R12's figures come from its sign-off run, which measures power at TT
-only. No session at SS or FF was run on R12, so the leakage at those
-corners is R11's and is marked so.
+The following table gives the power of one copy in R12. Leakage is
+given for the standard cells and the SRAM macros apart, because the
+macros have only a typical view and their figure is an estimate at every
+corner. The power at the workload comes from the sign-off run, which
+measures it at TT only. The leakage comes from the layout figures
+script, which reads each corner in a session of its own.
 
 =====================================  ================  ================  ================
 Figure                                 SS                TT                FF
 =====================================  ================  ================  ================
-Power at the workload, sign-off        not measured      137.3 mW (R12)    not measured
-Power at the workload, Liberty only    not measured      99.3 mW (R12)     not measured
-Leakage, standard cells                2.98 mW (R11)     0.46 mW (R12)     0.22 mW (R11)
-Leakage, SRAM macros (estimate)        1.68 mW (R11)     1.68 mW (R12)     1.68 mW (R11)
-Leakage, total                         4.66 mW (R11)     2.13 mW (R12)     1.90 mW (R11)
+Power at the workload, sign-off        not measured      137.3 mW          not measured
+Power at the workload, Liberty only    not measured      99.3 mW           not measured
+Leakage, standard cells                3.06 mW           0.39 mW           0.23 mW
+Leakage, SRAM macros (estimate)        1.68 mW           1.68 mW           1.68 mW
+Leakage, total                         4.74 mW           2.07 mW           1.91 mW
 =====================================  ================  ================  ================
 
 The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25
 C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest at
-SS, where the temperature is highest. R12's TT leakage is read with the
-workload's switching activity, and R11's leakage without any, so the TT
-column differs from the others in method as well as in run. R11's sessions
-gave 0.38 mW of standard-cell leakage at TT.
+SS, where the temperature is highest. The leakage rows use the tool's
+default switching activity. With the workload's activity the sign-off run
+gives 0.46 mW of standard-cell leakage at TT, because the leakage of a
+cell depends on the state of its pins. R11 gave 2.98, 0.38 and 0.22 mW
+of standard-cell leakage at SS, TT and FF by the same method.
 
 The sign-off figure is the sign-off command's power of the final netlist
 with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
@@ -295,9 +296,9 @@ SRAM macros      78.9
 total            137.3
 ===============  ========
 
-The clock power is 4.8 mW above R11's (16.7 mW). R12's tree holds the 509
-buffers of its raise step, which delay its early register groups, and how
-the rise splits between them and the rest of the tree was not traced. The
+The clock power is 4.8 mW above R11's (16.7 mW). The 509 buffers of
+R12's raise step, which delay its early register groups, draw 5.42 mW,
+and the rest of R12's tree draws about 0.5 mW less than R11's. The
 SRAM figure holds two parts. The macros' own typical-only Liberty gives
 40.9 mW, about 3.1 mW for each, almost all of it internal power at the
 clock pin. The sign-off configuration adds the specification's SRAM power
@@ -342,9 +343,13 @@ south edge (``clkbuf_raise_45886788``, x = 129.5, y = 4.1 um), and the
 worst ``VSS`` point at a buffer of the warp unit near the middle of the
 block (``u_refine/u_warp/place66489``, x = 109.2, y = 138.2 um). R11 gave
 0.80% and 0.69% at 132.5 mW. The drop rose by half on ``VDD`` and more
-than doubled on ``VSS``, while the power rose by 3.6%, and the cause was
-not traced. The drop is an estimate, resting on the following
-assumptions:
+than doubled on ``VSS``, while the power rose by 3.6%. Both worst points
+sit beside clock buffers that R12's tree placed close together on one
+rail. The ``VSS`` rail at y = 138.24 um, on the halo edge of the macros
+``u_grad`` and ``u_ref_pixels_1``, has no via stack to M5 over 43 um,
+and R12 put 37 uW of clock buffers on it. The grid and the source
+points are those of R11 (run record of R12's IR drop). The drop is an
+estimate, resting on the following assumptions:
 
 * every M9 pin is an ideal source, because the sign-off configuration
   names no source points, so each net is fed over its 27 pin shapes,
@@ -521,8 +526,8 @@ built from it:
 The DRC deck of the flow ran on 138 of the die's 690 windows, and 55,733
 markers in 17 rules that stock blocks also break were not judged. The kit
 has no LVS deck, so the command traced the GDS's metal and vias to the
-cells' pins and extracted no device. The power at SS and FF, the leakage
-of R12 at SS and FF and the power of the waiting engine are not measured.
+cells' pins and extracted no device. The power at the workload at SS and
+FF and the power of the waiting engine are not measured.
 
 Sources of the figures
 ======================
@@ -539,8 +544,10 @@ port registers               the same script, and the sign-off command's port-sk
 reference latency            the same script, and the sign-off command's clock arrival figures
 Liberty arcs                 ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
                              tables read at 5 fF
-power, TT leakage, IR drop   the sign-off command on R12, its power and IR reports and its
+power, IR drop               the sign-off command on R12, its power and IR reports and its
                              table of the power of each instance
+leakage                      the layout figures script of commit 8693b38 on R12's routed
+                             database and SPEF, one session for each corner
 slack, transition, DRC, LVS  the sign-off command's report on R12
 scan chains                  the flow's ``scan_chains.txt`` and the scan shift simulation of
                              ``tests/signoff.sh`` on R12
@@ -548,11 +555,10 @@ clock layers                 the clock-layer report (``flow/clock_report.py``) o
                              ``tests/signoff.sh`` on R12
 ===========================  ==================================================================
 
-No timing or power session of its own was run on R12 for these notes.
-The leakage at SS and FF is R11's, from one OpenROAD session for each
-corner on R11's routed database. Each of those sessions read only the
-graded Liberty of its corner, as ``flow/config.mk`` lists it, then the
-routed database, the flow's SPEF and the func SDC with ``SIGNOFF_ROLE``
-set to the corner, and ran ``report_power`` without switching activity.
-One corner was loaded at a time, because with several corners loaded
-OpenSTA mixes their latencies.
+The layout figures script ran on R12 a second time after the sign-off
+run, in the version that adds leakage, and its other figures equal
+those of the sign-off run. Each of its sessions reads only the graded
+Liberty of its corner, as ``flow/config.mk`` lists it, then the routed
+database, the flow's SPEF and the func SDC with ``SIGNOFF_ROLE`` set to
+the corner. One corner is loaded at a time, because with several corners
+loaded OpenSTA mixes their figures.

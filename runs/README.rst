@@ -147,6 +147,12 @@ databases in sessions of their own, outside make, with the scripts of
 their commits. T1's global route rows are the full stage from R11's
 tree database (``slew_trials.rst``).
 
+After R12's sign-off run, the layout figures script of 8693b38, which
+adds the leakage of each corner, ran on R12's routed database and SPEF
+outside ``tests/signoff.sh``. Its other lines equal those of the sign-off
+run. ``ir_r12.rst`` traces R12's IR drop from the IR and power outputs of
+the sign-off runs of R11 and R12, without a new analysis.
+
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
 and R8 (``r10_signoff.rst``).

@@ -238,6 +238,19 @@ insertion at SS. The clock-layer check fails on 2,660 pieces (R11:
 against 529, with 1,143 um of trunk wire on M2 to M4 (421 um of it pin
 access) against 15,657 um on M5 to M7.
 
+After the sign-off run, the script of 8693b38 ran again on R12's routed
+database and SPEF and added the leakage of each corner, read from that
+corner's Liberty with the tool's default activity. Its other lines were
+unchanged::
+
+    corner          cells       SRAMs       total   macros
+    slow            3.064       1.676       4.740       13
+    typical         0.394       1.676       2.069       13
+    fast            0.232       1.676       1.908       13
+
+The values are in mW. The SRAM column is an estimate, because the
+macros' typical-only Liberty serves every corner.
+
 Sign-off
 ========
 
@@ -279,9 +292,11 @@ wire length                 970,095 um          967,306 um
 
 At TT and FF only clock pins are over 75 ps: the SRAM clock pins of
 ``u_grad`` and ``u_ref_census_0`` (93.1 and 90.4 ps at SS) and two loads
-of the refinement line buffer's root clock net. The IR drop rose with
-the power and stays under the 2% limit. ``signoff/pending`` now holds
-R12's figures, with the port skew row removed. The command was not run
+of the refinement line buffer's root clock net. The IR drop stays under
+the 2% limit. It rose far more than the power, because clock buffers of
+the new tree sit close together on two rails, one of them a rail without
+via stacks on a macro halo edge (``ir_r12.rst``). ``signoff/pending``
+now holds R12's figures, with the port skew row removed. The command was not run
 again after that change, so the verdict that the new list gives (open
 on clocks and electrical) is read from this run's items.
 
