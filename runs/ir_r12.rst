@@ -1,5 +1,5 @@
 ===========================================================
-IR drop of R12: two clock buffer clusters on weak rails
+IR drop of R12: clock buffers crowded on two rails
 ===========================================================
 
 .. sectnum::
@@ -10,10 +10,10 @@ Finding
 R12's static IR drop rose to 1.19% on ``VDD`` and 1.52% on ``VSS``, from
 R11's 0.80% and 0.69%, while the power fed to the analysis rose by 3.6%.
 The grid, the source points, the layer resistances and the analysis
-script are the same in both runs. The average drop rose by 6 to 8%, in
-step with the power. Only the worst point moved, and in each rail it
-now sits where R12's clock tree put several clock buffers on one short
-piece of rail.
+script are the same in both runs. The average drop rose by 6 to 8%,
+but the worst drop by 48% on ``VDD`` and 120% on ``VSS``. In each rail
+the worst point now sits where R12's clock tree put several clock
+buffers on one short piece of rail.
 
 The sign-off command was not run again for this record. Everything
 below is read from the IR and power outputs of R11's and R12's sign-off
@@ -55,10 +55,9 @@ y = 138.24 um. That rail is the top rail of the channel between the two
 macro rows, under the macros ``u_grad`` and ``u_ref_pixels_1`` (bottom
 edge at y = 140.4 um). It lies exactly on the edge of their 2.16 um halo,
 and the grid has no stack from M2 to M5 on it between x = 77.99 and
-121.19 um, although the M5 straps cross it every 5.4 um. The other
-rails of the channel have their stacks, except the ``VDD`` rail at
-y = 88.29 um on the halo edge of the lower macros, which draws no
-current in either run. The current table shows the gap::
+121.19 um, although the M5 straps cross it every 5.4 um. Every other
+rail that crosses the channel has its stacks. The current table shows
+the gap::
 
     M2-M3 stacks on VSS y = 138.24:  ... (72.594, 7.4 uA), (77.994, 22.3 uA), (121.194, 37.4 uA), (126.594, 6.9 uA) ...
 
@@ -84,7 +83,7 @@ Cause on VDD
 ============
 
 R12's worst ``VDD`` point is the raise buffer ``clkbuf_raise_45886788``
-at x = 129.55, y = 4.05 um, in the bottom row beside the input stream's
+at x = 129.55, y = 4.05 um, in the lowest rows beside the input stream's
 port registers, close to R11's worst point (x = 133.49, y = 3.51 um). The
 rails there have their stacks every 5.4 um, so this is a current hot
 spot and not a grid gap. The raise step put a chain of two BUFx12
