@@ -293,16 +293,20 @@ foreach net $leaf_nets {
 utl::report "Leaf buffers moved to their registers: $moved_leaves"
 
 # ===============================================================
-# Wide branch nets
+# Wide gated branch nets
 # ===============================================================
-# The root buffer of a gated subtree can drive 16 buffers spread over
-# 116 um (the refinement line buffer in run R12, whose loads read 76 to
-# 83 ps at SS). A buffer-driven net with at least 8 loads spread over
-# more than 90 um is split at the widest gap along its longer side, and
-# the far part gets a copy of the driver. Both drivers stand at the
-# centre of their parts, and each load keeps its number of stages.
-set ::ofe_wide_span  [expr {90 * [$block getDbUnitsPerMicron]}]
-set ::ofe_wide_loads 8
+# The tree builder underestimates the wires of the gated subtrees. In
+# run R12 the root buffer of the refinement line buffer drove 16
+# buffers spread over 116 um, whose inputs read 76 to 83 ps at SS, and
+# a trial that moved leaf buffers to their registers left the nets
+# above them 60 to 70 um wide, with 79 ps at global route. A
+# buffer-driven net below a clock gate with at least 4 loads spread
+# over more than 60 um is cut into two equal halves along its longer
+# side, and the far half gets a copy of the driver. Both drivers stand
+# at the centre of their halves, and each load keeps its number of
+# stages.
+set ::ofe_wide_span  [expr {60 * [$block getDbUnitsPerMicron]}]
+set ::ofe_wide_loads 4
 
 proc ofe_split_wide { net } {
   set block [ord::get_db_block]
@@ -331,15 +335,7 @@ proc ofe_split_wide { net } {
 
   set axis [expr {$width >= $height ? 1 : 2}]
   set loads [lsort -integer -index $axis $loads]
-  set cut 1
-  set widest -1
-  for { set i 1 } { $i < [llength $loads] } { incr i } {
-    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
-    if { $gap > $widest } {
-      set widest $gap
-      set cut $i
-    }
-  }
+  set cut [expr {[llength $loads] / 2}]
   set near [lrange $loads 0 [expr {$cut - 1}]]
   set far [lrange $loads $cut end]
 
@@ -376,14 +372,40 @@ proc ofe_split_wide { net } {
   return [expr {1 + [ofe_split_wide $net] + [ofe_split_wide $far_net]}]
 }
 
+# Nets below the clock gates
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" } {
+      continue
+    }
+    lappend gated_nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
 set ::ofe_wide_count 0
 set wide_nets 0
-foreach net $leaf_nets {
+foreach net $gated_nets {
   if { [ofe_split_wide $net] > 0 } {
     incr wide_nets
   }
 }
-utl::report "Wide branch nets split: $wide_nets, branch buffer copies: $::ofe_wide_count"
+utl::report "Wide gated nets split: $wide_nets, branch buffer copies: $::ofe_wide_count"
 
 # Long clock wires
 # Clock wires over 70 um get repeaters, which keeps the SRAM leaf nets
