@@ -102,6 +102,11 @@ R12  63acf6d  detailed route 6     n/a       n/a        n/a   n/a       0       
 R12  a1cb007  ECO extracted        +12.0     0          +1.6  n/a       n/a       219 slew pins        ``r12_route.rst``
 R12  a1cb007  ECO route 5          +6.6      0          +1.5  n/a       0         48 slew pins         ``r12_route.rst``
 R12  570c874  sign-off, extracted  +6.6      0          +9.0  n/a       0 rules   45.3% of free core   ``r12_route.rst``
+R13  351fbd3  clock tree trial     -0.2      -0.2       0.0   n/a       n/a       8,675 hold buffers   ``r13_route.rst``
+R13  351fbd3  global route trial   +4.1      0          +7.4  0         n/a       10 slew pins         ``r13_route.rst``
+R13a 351fbd3  global route         n/a       n/a        n/a   n/a       n/a       stopped              ``r13_route.rst``
+R13  80cbcd5  clock tree trial     0.0       0.0        0.0   n/a       n/a       8,758 hold buffers   ``r13_route.rst``
+R13  80cbcd5  global route trial   +4.5      0          +9.7  0         n/a       1 slew pin           ``r13_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -189,6 +194,7 @@ C19    e3701d2  .ci/run on a clean clone         9 passed, 0 failed, 19.7 minute
 C20    7c6558c  .ci/run on a clean clone         9 passed, 0 failed, 18.3 minutes                      ``r11_route.rst``
 C21    570c874  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minutes                      ``r12_route.rst``
 C22    e4e1767  .ci/run on a clean clone         9 passed, 0 failed, 17.1 minutes                      ``r12_route.rst``
+C23    bf5f6bd  .ci/run on a clean clone         9 passed, 0 failed, 18.9 minutes                      ``r13_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

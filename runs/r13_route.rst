@@ -1,0 +1,122 @@
+===========================================================
+R13: clock nets shortened, rebuilt from an empty build folder
+===========================================================
+
+.. sectnum::
+
+Run
+===
+
+Run R13 is ``make signoff`` on a clean clone of 80cbcd5 with an empty
+build folder, ``FLOW_CORES=12``, ``SIGNOFF_THREADS=12`` and
+``SIGNOFF_ARGS=--record``. It adds three steps to the tree stage and
+is the first rebuild with the global-route stage's second transition
+repair (runs T1 and T2, ``slew_trials.rst``). Timing from the flow's own
+sessions is at SS for setup and FF for hold, and SRAM timing rests on
+the macros' typical-only views and is an estimate.
+
+The following table lists the changes against R12.
+
+========================================  ========  ================================================
+Change                                    Commit    Reason
+========================================  ========  ================================================
+second transition repair and setup        30d50ce,  R12's global route left 199 pins over 75 ps at
+recovery in the global-route stage        5080489   SS, and its ECO's reroute 48
+buffer at each SRAM clock pin that lies   351fbd3   R12's SRAM clock pins of ``u_grad`` and
+more than 20 um from its copy                       ``u_ref_census_0`` read 93 and 90 ps at SS,
+                                                    set by the wire into the pin's 25 fF
+leaf buffers more than 12 um from their   351fbd3   one g_fetch_cur[0] leaf buffer stood 41 um
+registers moved to their centre                     from its nine registers (46.1 ps at TT)
+nets below the clock gates with 4 or      80cbcd5   the refinement line buffer's root buffer drove
+more loads over 60 um cut in halves                 16 buffers over 116 um (76 to 83 ps at SS)
+========================================  ========  ================================================
+
+Tree trials
+===========
+
+Both trials ran the tree stage on R12's placed database in a build
+folder of their own, at 8 threads, with the scripts of the commit
+named. The tree was then read on the placed block with placement
+parasitics at SS, by a script of the trials that is not committed.
+The following table compares them with R12's tree stage read the same
+way.
+
+==============================  ==========  ==========  ==========
+Figure                          R12         351fbd3     80cbcd5
+==============================  ==========  ==========  ==========
+SRAM pin buffers                0           8           8
+leaf buffers moved              0           17          17
+wide nets split                 0           15          33
+raise buffers                   509         575         540
+hold buffers, tree stage        9,622       8,675       8,758
+setup WNS before repair (ps)    -68.2       -49.9       -68.2
+registers, 1% (ps)              460.2       468.2       459.3
+registers, median (ps)          476.6       485.1       480.9
+registers, 99% (ps)             495.1       496.9       493.9
+clock pins over 45 ps at SS     336         247         118
+worst clock pin (ps)            117.6       76.3        76.3
+==============================  ==========  ==========  ==========
+
+The worst clock pin of R12 is the SRAM clock pin of ``u_grad``. After the
+SRAM pin buffers the worst clock pins are the inputs of raise buffers on
+three nets of the ungated tree (``clknet_5_10_0_clk_root_regs`` and two
+others), at 62 to 76 ps, which the trials left as they were.
+
+The first trial split a wide net at its widest gap, and the global-route
+stage on its tree (at 4 threads) showed that this was not enough::
+
+    clkbuf_4_6__f_u_refine/line_clk/A      75.00   89.46  -14.46 (VIOLATED)
+    clkbuf_4_7__f_u_refine/line_clk/A      75.00   88.77  -13.77 (VIOLATED)
+    clkbuf_split_11/A                      75.00   79.53   -4.53 (VIOLATED)
+    clkbuf_2_3__f_u_refine/g_fetch_cur[1].row_clk/A   75.00   78.46   -3.46 (VIOLATED)
+
+The widest gap had taken two of the line buffer's 16 loads away, which
+left 14 loads over 82 um, and moving the g_fetch_cur leaves to their
+registers had widened the net above them to about 70 um. That stage
+ended with 10 pins over 75 ps (7 of them clock buffer inputs), +4.1 ps
+of setup and +7.4 ps of hold. R13 was first started on 351fbd3 and
+stopped in its global route once this was seen. 80cbcd5 cuts every wide
+net below a clock gate into equal halves, from 60 um and 4 loads on.
+
+The global-route stage on the second trial's tree (at 3 threads) left a
+single pin over the limit, the input of a branch copy that the gate of
+``u_refine/g_fetch_cur[3]`` drives over about 46 um::
+
+    clkbuf_wide_16/A                       75.00   87.10  -12.10 (VIOLATED)
+
+The gate stands at the centre of its registers, which lie in two
+groups about 50 um apart, so its own net spans both halves. Gates are
+not moved again after the split, and this pin was left as it is. The
+stage's worst setup slack was +4.5 ps, its worst hold slack +9.7 ps
+and its wire 1,210,143 um.
+
+Global route
+============
+
+R13 reproduced the second trial's tree and global route at 12 threads,
+with the same counts at every step::
+
+    [INFO RSZ-0034] Found 180 slew violations.
+    [INFO RSZ-0038] Inserted 321 buffers in 178 nets.
+    [INFO RSZ-0032] Inserted 425 hold buffers.
+    [INFO RSZ-0034] Found 29 slew violations.
+    [INFO RSZ-0038] Inserted 53 buffers in 29 nets.
+    Timing after global_route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+
+The following table compares the stage with R12's.
+
+=========================  ==================  ==================
+Figure                     R12                 R13
+=========================  ==================  ==================
+wire length                1,211,364 um        1,210,143 um
+overflow                   0                   0
+worst setup slack, SS      0.0 ps              +4.5 ps
+worst hold slack           +9.4 ps             +9.7 ps
+hold buffers, stage        841                 425
+M5, M6, M7 usage           16.1%, 6.4%, 0.6%   16.3%, 6.5%, 0.5%
+pins over 75 ps, SS        199 (36 clock)      1 (clock)
+=========================  ==================  ==================
+
+The only pin over the limit is ``clkbuf_wide_16/A`` (87.1 ps). With no
+overflow, setup and hold met with their margins and one known
+transition miss, detailed routing was started on this database.
