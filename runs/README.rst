@@ -107,6 +107,12 @@ R13  351fbd3  global route trial   +4.1      0          +7.4  0         n/a     
 R13a 351fbd3  global route         n/a       n/a        n/a   n/a       n/a       stopped              ``r13_route.rst``
 R13  80cbcd5  clock tree trial     0.0       0.0        0.0   n/a       n/a       8,758 hold buffers   ``r13_route.rst``
 R13  80cbcd5  global route trial   +4.5      0          +9.7  0         n/a       1 slew pin           ``r13_route.rst``
+R13  80cbcd5  clock tree           0.0       0.0        0.0   n/a       n/a       8,758 hold buffers   ``r13_route.rst``
+R13  80cbcd5  global route         +4.5      0          +9.7  0         n/a       1,210,143 um wire    ``r13_route.rst``
+R13  80cbcd5  detailed route 6     n/a       n/a        n/a   n/a       0         966,371 um wire      ``r13_route.rst``
+R13  80cbcd5  ECO extracted        +10.4     0          +1.4  n/a       n/a       63 slew pins         ``r13_route.rst``
+R13  80cbcd5  ECO route 3          +10.7     0          +1.4  n/a       0         2 slew pins          ``r13_route.rst``
+R13  80cbcd5  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   45.2% of free core   ``r13_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -157,6 +163,14 @@ adds the leakage of each corner, ran on R12's routed database and SPEF
 outside ``tests/signoff.sh``. Its other lines equal those of the sign-off
 run. ``ir_r12.rst`` traces R12's IR drop from the IR and power outputs of
 the sign-off runs of R11 and R12, without a new analysis.
+
+Run R13 is ``make signoff`` on a clean clone of 80cbcd5 with an empty
+build folder. R13a was the same on 351fbd3 and was stopped in its
+global route, once a trial global route of that tree had shown the
+line buffer's root net still over the limit. The tree and global-route
+trial rows of R13 ran on R12's placed database in a build folder of
+their own, and R13 reproduced the second trial's figures at both
+stages (``r13_route.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5

@@ -166,3 +166,55 @@ passes::
 Two data pins in ``u_refine/u_warp`` came back over the limit on the
 rerouted wires (``hold87357/A`` at 81.1 ps and ``wire96563/Y`` at
 79.2 ps), against 48 pins after R12's reroute.
+
+Sign-off
+========
+
+``tests/signoff.sh`` ran the sign-off command at 12 threads (23 min)
+beside the project's own checks. The whole run, from the empty build
+folder to the verdict, took 3 h 36 min (07:35 to 11:12)::
+
+    SIGNOFF FAIL ofe (not signed off): 25 passed; failed: clocks; open: electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+    fail pending/slew/* | nothing fails under the pending row ofe:clocks:slew/*: remove the row
+    fail slew/func/SS | 2 pins over; worst u_refine/u_warp/hold87357/A 0.08106 ns (at most 0.075), u_refine/u_warp/wire96563/Y 0.07924 ns (at most 0.075)
+    fail views/ofe_SS.lib | 908 entries differ from build/views/ofe_SS.lib
+
+    PASS  scan_shift (283 s)
+    PASS  xprop (1 s)
+    FAIL  clock_layers (5 s)      fail: 2697 trunk wire pieces lie outside M5 to M7 beyond pin access
+    PASS  figures (351 s)
+
+The clock transition check passed with no pin over 45 ps, so its
+pending row had to go, and the views differ because the block changed.
+Both are answered in the commit that follows the run. The following
+table compares the sign-off figures with R12's.
+
+=============================  ==================  ==================
+Figure                         R12                 R13
+=============================  ==================  ==================
+setup, func SS                 +6.6 ps             +10.7 ps
+hold, SS, TT, FF               +27.1, +16.6, +9.0  +21.9, +16.6, +8.1
+pins over 75 ps, SS, TT, FF    48, 4, 4            2, 0, 0
+clock pins over 45 ps, TT      5 (46.1 ps)         0
+IR drop, VDD and VSS           1.19%, 1.52%        1.17%, 1.48%
+power at TT                    137.3 mW            137.6 mW
+standard cells                 151,135             149,989
+hold buffers                   10,435              9,159
+skew at SS (registers)         63.0 ps             71.5 ps
+mean insertion at SS           431.2 ps            431.7 ps
+port registers at SS           -7.5 / +16.6 ps     -8.0 / +15.3 ps
+SLVT share                     8.90%               9.09%
+trunk pieces below M5          2,660               2,697
+=============================  ==================  ==================
+
+Not checked
+===========
+
+The sign-off command has not run on the commit with R13's views and
+without the two rows, so the verdict of that commit is not yet known.
+The skew at SS rose by 8.5 ps against R12, from the SRAM pin buffers and
+the split nets, which the raise step balanced only in part; this was
+not traced further. The gate of ``u_refine/g_fetch_cur[3]``, whose branch
+copy read 87.1 ps at global route, is within the limit on the extracted
+wires. Moving a gate to the centre of its root buffers after the split
+was not tried.

@@ -10,99 +10,88 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Routed block, run R12](runs/ofe_r12.png)
+![Routed block, run R13](runs/ofe_r13.png)
 
-The picture shows the routed block of run R12 after its ECO, with its
+The picture shows the routed block of run R13 after its ECO, with its
 standard cells coloured by unit: refinement red, cost array green, census blue, seeds
 orange, tile control purple, input port cyan, output packer magenta,
 register port light green, SRAM macros dark grey.
 
 ## Status
 
-The block is **not signed off**. Run R12 (`runs/r12_route.rst`) rebuilt
-it from R11's placement with a rebalanced clock tree: each clock gate
-placed at the centre of its registers, a BUFx16f at the clock port, and
-early gates and leaves delayed to the arrival of the latest tenth of the
-registers. The ECO now repairs transition without a guard and wins the
-setup back by resizing. The sign-off command on R12's GDS (commit
-570c874, 27 minutes at 12 threads) passed 27 checks, with routing, DRC
-and LVS clean, setup and hold met in both modes at SS, TT and FF, and
-the port registers within 17 ps of their mean. Its verdict read
-`SIGNOFF FAIL` only because the pending row of port skew had nothing left
-under it. That row was removed, which leaves data and clock transition
-open in `signoff/pending`, and the command was not run again after that
-change. Of the project's own checks, the scan shift simulation, the
-four-state reset run and the layout figures pass, and the clock-layer
-check fails. Every figure below names its run, whose commit and record
-are in `runs/README.rst`.
-
-Run R11 is the previous sign-off run (the same items open, and port
-skew as well), and its record names the commits of its stages. The
-global-route stage's second transition repair (runs T1 and T2,
-`runs/slew_trials.rst`) is committed after R12 and has not run in a
-rebuild yet, so `make signoff` from this commit redoes R12 from global
-route on.
+The block is **not signed off**. Run R13 (`runs/r13_route.rst`) is
+`make signoff` on a clean clone of commit 80cbcd5 with an empty build
+folder. It rebuilt the block from synthesis with a buffer at each
+distant SRAM clock pin, leaf buffers at their registers, wide gated
+clock nets cut in halves, and the global-route stage's second
+transition repair. The sign-off command on its GDS passed 25 checks,
+with routing, DRC and LVS clean, setup and hold met in both modes at
+SS, TT and FF, and every clock pin within 45 ps. Its verdict read
+`SIGNOFF FAIL` for two reasons that the run itself removes: the
+pending row of clock transition had nothing left under it, and the
+committed views were R12's. The commit that follows the run removes
+both rows and commits R13's LEF and Liberty, and the sign-off command
+has not yet run again on that commit. What remains open is data transition
+(2 pins at SS, worst 81.1 ps) and the project's own clock-layer check
+(2,697 pieces). The scan shift simulation, the four-state reset run
+and the layout figures pass. Every figure below names its run, whose
+commit and record are in `runs/README.rst`.
 
 The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 to R12 builds. From there on an RTL change needs a reason from a
+of R1 to R13 builds. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
 The following table gives the targets against the measured figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R12 sign-off |
-| Setup at SS, aged, with OCV | met | +6.6 ps in mode func, extracted; met at TT and FF and in mode shift | R12 sign-off |
-| Hold at SS and FF | met | +27.1 ps at SS, +16.6 ps at TT, +9.0 ps at FF, extracted, in both modes | R12 sign-off |
-| Cells | about 50,000 | 119,226 at LANES = 5 (151,135 standard cells routed) | S3, R12 |
-| SLVT share | at most 32% of instances | 8.90% of the standard cells on the routed database (R11: 8.64%) | R12 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um; 45.3% of the core outside the macros routed | R12 |
-| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 411 to 474 ps (mean 431) and 63 ps skew at SS, mean 319 ps and 55 ps skew at TT, mean 267 ps and 52 ps skew at FF; port registers 7.5 ps before to 16.6 ps after the mean at SS; 10,435 hold buffers (R11: 149 ps skew at SS, mean 419 ps, 11,272 hold buffers) | R12 |
-| Max transition | 75 ps data, 45 ps clock | 48 pins over 75 ps at SS, 4 at TT and FF (worst 93.1 ps, the clock pin of the SRAM `u_grad`); 5 clock pins over 45 ps at TT (worst 46.1 ps) | R12 sign-off |
-| Clock routing M5 to M7 | every clock net to the last buffer level | 982 trunk nets: 7,937 um on M5, 7,618 um on M6, 103 um on M7; 1,143 um on M2 to M4 (421 um of it pin access), with 2,660 pieces outside pin access, so the clock-layer check fails | R12 |
-| Static IR drop | at most 2% a rail | 1.19% on VDD, 1.52% on VSS at 137.3 mW, an estimate (typical corner, SRAM power as the specification states it) | R12 sign-off |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | F5, R12 sign-off |
-| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R12 |
+| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R13 sign-off |
+| Setup at SS, aged, with OCV | met | +10.7 ps in mode func, extracted; met at TT and FF and in mode shift | R13 sign-off |
+| Hold at SS and FF | met | +21.9 ps at SS, +16.6 ps at TT, +8.1 ps at FF, extracted, in both modes | R13 sign-off |
+| Cells | about 50,000 | 119,226 at LANES = 5 (149,989 standard cells routed) | S3, R13 |
+| SLVT share | at most 32% of instances | 9.09% of the standard cells on the routed database | R13 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.2% of the core outside the macros routed | R13 |
+| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 401 to 473 ps (mean 432) and 71.5 ps skew at SS, mean 318 ps and 53 ps skew at TT, mean 265 ps and 46 ps skew at FF; port registers 8.0 ps before to 15.3 ps after the mean at SS; 9,159 hold buffers (R12: 63 ps skew at SS, 10,435 hold buffers) | R13 |
+| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins) | R13 sign-off |
+| Clock routing M5 to M7 | every clock net to the last buffer level | 1,052 trunk nets: 16,633 um on M5 to M7, 1,192 um on M2 to M4 (442 um of it pin access), with 2,697 pieces outside pin access, so the clock-layer check fails | R13 |
+| Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | F5, R13 sign-off |
+| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R13 |
 
 ## Open items
 
-Every miss of R12's sign-off run stands in `signoff/pending` with its
+Every miss of R13's sign-off run stands in `signoff/pending` with its
 figure. The main ones follow.
 
-- Data transition: 48 pins over 75 ps at SS and 4 at TT and FF in R12
-  (R11: 51, 10 and 9, R8: 202, 67 and 60). At TT and FF they are all
-  clock pins: the SRAM clock pins of `u_grad` and `u_ref_census_0` (93.1
-  and 90.4 ps at SS) and two loads of the refinement line buffer's root
-  clock net. Their wires set these transitions, and a BUFx24 driver
-  still gave 87 ps in a trial, so they need a buffer near the macro pin
-  or a shorter net from the tree. The other 41 at SS are data pins up to
-  84.4 ps, mostly in `u_refine/u_warp`, that the ECO's reroute brought
-  back over. The global-route stage's second repair, committed after
-  R12, took every data pin under the limit on R11's databases (runs T1
-  and T2), and has not run in a rebuild.
-- Clock transition: 5 clock pins over 45 ps at TT in R12, worst 46.1 ps
-  (R11: 9 pins, 71.8 ps, R8: 24 pins, 86.1 ps).
-- Clock layers: 2,660 trunk wire pieces below M5 outside pin access on
-  R12's 982 trunk nets (R11: 2,337 on 529). The router drops from M5 at
-  the first M4 track of each pin's routing cell whether or not other
-  nets are present (runs L1 and L2), so crowding is not the cause. A
-  trunk pass of its own with M2 to M4 kept out cut the pieces by 62% on
-  a window (L6 and L7) but has not run on the whole block.
-- Clock tree against the plan: 63 ps skew and 431 ps mean insertion at
-  SS in R12, against 30 ps and about 300 ps. R12 delays early groups to
-  the latest tenth, which halved the skew for 12 ps more insertion. The
+- Data transition: 2 pins over 75 ps at SS in R13, none at TT and FF
+  (R12: 48, 4 and 4, R11: 51, 10 and 9). Both are in `u_refine/u_warp`
+  (81.1 and 79.2 ps). The ECO had repaired them on the extracted wires,
+  and its reroute of 72 nets brought them back over. Three rebuilds
+  attacked this item at different causes (R11 with a guarded ECO repair,
+  R12 with an unguarded one, R13 with the global-route stage's second
+  repair and the clock-net changes), so it stays open with R13's figure.
+- Clock layers: 2,697 trunk wire pieces below M5 outside pin access on
+  R13's 1,052 trunk nets (R12: 2,660 on 982). The router drops from M5
+  at the first M4 track of each pin's routing cell whether or not other
+  nets are present (runs L1 and L2), guides without M2 to M4 stopped the
+  router (L3 and L4), and a trunk pass of its own with M2 to M4 kept out
+  cut the pieces by 62% on a window (L6 and L7) but has not run on the
+  whole block. Two approaches are recorded, not three.
+- Clock tree against the plan: 71.5 ps skew and 432 ps mean insertion at
+  SS in R13 (R12: 63 ps and 431 ps), against 30 ps and about 300 ps. The
   plan's trunk is not built, and the specification has not been changed.
-- The router's memory peaks at 47 to 48 GB in pass 0, at 8 and 12
-  threads, so `make detail-route` and `make eco` need a swap file on
-  this machine.
+- Thin FF hold: +8.1 ps at FF on sign-off's extraction, and +1.4 ps in
+  the flow's own ECO session.
+- The router's memory peaks at 47 to 48 GB in pass 0 at 12 threads, so
+  `make detail-route` and `make eco` need a swap file on this machine.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
   port shows at LANES = 5 (`runs/f5_function.rst`).
-- The hand-off views in `views/` and the integration notes
-  (`doc/integration.rst`) are R12's, which is not signed off. No release
-  has been made. The release notes (`doc/release.rst`) give R12's state,
-  the checksums of its views and GDS, and what a release run needs.
+- The hand-off views in `views/` are R13's. The integration notes
+  (`doc/integration.rst`) and the release notes (`doc/release.rst`)
+  still give R12's figures. No release has been made, since
+  `signoff run --release` needs nothing open.
 
 ## Test command
 
@@ -116,7 +105,7 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it. CI runs C18 to C22 took 16.7 to 22.7 minutes.
+and calls it. CI runs C18 to C23 took 16.7 to 22.7 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
