@@ -134,7 +134,8 @@ plusargs (``test=NAME``).
        M7), which is open. On run R11's routed database before its ECO
        it fails on 2,337 pieces, nine in ten of them jogs under 0.6 um in
        the via stacks beside the tree's buffers. On run R12's routed
-       database it fails on 2,660 pieces on 982 trunk nets, which is open.
+       database it fails on 2,660 pieces on 982 trunk nets, and on run
+       R13's on 2,697 pieces on 1,052 trunk nets, which is open.
    * - DR-13
      - The size limit of 100,000 cells lets synthesis hold up to 150,000.
      - not taken
@@ -207,4 +208,7 @@ plusargs (``test=NAME``).
        56.6 ps early at SS, and the step counts the scan ports since
        run R12. On R12's routed block the 467 port registers on ``clk``
        lie between 7.5 ps before and 16.6 ps after the mean at SS, and
-       its sign-off port-register check passes at every corner.
+       its sign-off port-register check passes at every corner. On run
+       R13's routed block, rebuilt from an empty build folder, they lie
+       between 8.0 ps before and 15.3 ps after the mean at SS, and the
+       check passes at every corner, which closes the case.
