@@ -10,14 +10,16 @@ Design
 The chip holds two copies of the block ``ofe``, one for each front camera.
 Each copy is the same hard block, with its own streams, register port,
 resets and scan chains, and nothing in the block ties the two together.
-The block is the routed database of run R12 (clock tree of 63acf6d, ECO
-of a1cb007, sign-off on the tree of 570c874), whose stages the run table
-lists. It is not signed off (section Estimates and open items).
+The block is the routed database of run R13, which ``make signoff``
+built from an empty build folder on commit 80cbcd5, and whose stages the
+run table lists. Commit bd0b739 carries its views. It is not signed off
+(section Estimates and open items).
 
 ``make views`` writes the hand-off views of the routed block to
 ``build/views``. The LEF abstract and the three Liberty models are also
-committed in ``views/``, written from R12, and R12's sign-off run found
-them equal to the views that it rebuilt. The following table lists the
+committed in ``views/``, written from R13. The sign-off run on
+bd0b739 (R13, sign-off on bd0b739) found them equal to the views that
+it rebuilt. The following table lists the
 views.
 
 ==================  ============================================================
@@ -32,10 +34,11 @@ SDC                 modes func and shift, port delays resolved
 ==================  ============================================================
 
 Every figure below names its run, and section Sources of the figures
-says how each was obtained. The figures of R12 come from its committed
-views, its sign-off run and the project's own checks in that run. The
-few that were not measured on R12 are marked with the run they come
-from.
+says how each was obtained. The figures of R13 come from its committed
+views, its sign-off runs and the project's own checks in those runs. The
+second sign-off run (R13, sign-off on bd0b739) read the same database and
+gave the same figures as the first, so both are named R13 unless they
+differ.
 
 Pins
 ====
@@ -44,7 +47,7 @@ The 302 signal pins lie on the die boundary of the south and west edges,
 and the north and east edges have none. Each pin is 0.5 um long and one
 minimum wire wide (24 nm on M4 and M5, 32 nm on M6 and M7). Neighbouring
 pins alternate between two layers, so pins on one layer are two steps
-apart. The following table gives the groups of R12's LEF abstract, each
+apart. The following table gives the groups of R13's LEF abstract, each
 in the order of its ports.
 
 =====  ===============  =================================================  ====  ======  =========  ==================
@@ -80,7 +83,7 @@ the mean pitch of the group. The pin script spreads each group evenly and
 then moves every pin to the nearest routing track of its layer, so single
 steps range from 0.908 to 1.004 um in the output group, from 0.428 to
 0.524 um in the input group and from 0.188 to 0.196 um on the west edge.
-The pins of R12 are those of R11.
+The pins of R13 are those of R12 and R11.
 
 Clock interface
 ===============
@@ -88,9 +91,9 @@ Clock interface
 ``clk`` (1.1 GHz) and ``reg_clk`` (200 MHz) are asynchronous to each
 other. Each clock pin drives a BUFx16f placed beside it, whose output net
 is the root of the block's tree (the block plan, section Clock tree, scan
-and power grid). In R12's SS model the clock pins load the chip's driver
-with 2.58 fF (``clk``) and 2.59 fF (``reg_clk``), and in the FF model with
-up to 3.08 fF, against 0.79 fF at SS in R11, whose pins drove a BUFx4.
+and power grid). In R13's SS model the clock pins load the chip's driver
+with 2.58 fF (``clk``) and 2.60 fF (``reg_clk``), and in the FF model with
+up to 3.09 fF, against 0.79 fF at SS in R11, whose pins drove a BUFx4.
 
 Every port is timed against the clock edge at the block's registers, not
 at its clock pin (the interface specification, section Interface timing).
@@ -101,17 +104,17 @@ lies nearest that mean, and it chooses the register afresh in every
 session, so it differs between corners.
 
 The following table gives the insertion of both clocks at their registers
-and the reference of the port budgets in R12.
+and the reference of the port budgets in R13.
 
 ======  =======  =========  ========  =========  ========  =========  ==============
 Corner  Clock    Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Reference (ps)
 ======  =======  =========  ========  =========  ========  =========  ==============
-SS      clk      22,891     410.5     431.2      473.5     63.0       395.5
-SS      reg_clk  38         78.8      79.2       79.6      0.7        71.8
-TT      clk      22,891     300.6     318.7      355.5     54.8       298.7
-TT      reg_clk  38         58.2      58.5       58.9      0.7        54.3
-FF      clk      22,891     249.4     267.1      301.3     52.0       250.7
-FF      reg_clk  38         48.6      48.9       49.3      0.7        45.6
+SS      clk      22,891     401.1     431.7      472.7     71.5       396.1
+SS      reg_clk  38         78.9      79.3       79.6      0.7        71.9
+TT      clk      22,891     295.1     317.8      348.4     53.4       298.0
+TT      reg_clk  38         58.2      58.6       58.9      0.7        54.3
+FF      clk      22,891     246.0     265.3      291.7     45.7       249.2
+FF      reg_clk  38         48.6      49.0       49.3      0.7        45.6
 ======  =======  =========  ========  =========  ========  =========  ==============
 
 Min, mean and max are the late arrival of the rising edge at the register
@@ -119,8 +122,8 @@ clock pins, with the SDC's derates (aging included at SS) and the SDC's
 BUFx2 driving the clock pin. The reference is lower than the late mean
 because it lies midway to the early arrival. The sign-off command's own
 mean arrival of each clock equals the reference to 0.1 ps at every
-corner. The 13 SRAM clock pins on ``clk`` arrive between 414.3 and
-497.2 ps at SS, which is an estimate because their pin load comes from
+corner. The 13 SRAM clock pins on ``clk`` arrive between 414.9 and
+507.3 ps at SS, which is an estimate because their pin load comes from
 the typical-only view.
 
 The chip's tree must deliver the edge at its own stream registers one
@@ -131,12 +134,12 @@ driver at the pin replaces the SDC's BUFx2, and a weaker one lengthens the
 block's insertion.
 
 The flow's port clock step delays each register on a stream, register
-port or scan port path that is more than 15 ps early at SS. In R12 the
-467 such registers on ``clk`` lie between 7.5 ps before and 16.6 ps after
+port or scan port path that is more than 15 ps early at SS. In R13 the
+467 such registers on ``clk`` lie between 8.0 ps before and 15.3 ps after
 the reference at SS, and the 35 on ``reg_clk`` within 0.4 ps. The sign-off
 command's port-skew check takes its own set of port registers, 419 on
 ``clk`` and 35 on ``reg_clk`` in mode func. Its worst register on ``clk``
-is ``u_axis_in/edge_word[115]``, 16.6 ps after the reference at SS against
+is ``u_axis_in/edge_word[115]``, 15.3 ps after the reference at SS against
 a limit of 45.5 ps, and the check passes at SS, TT and FF in both modes.
 R11's miss at the first flop of chain 6 (56.6 ps early) is gone, because
 the scan ports now take part in the port clock step.
@@ -144,24 +147,24 @@ the scan ports now take part in the port clock step.
 The Liberty models carry the clock tree paths of each clock, which are
 the earliest and the latest arrival of the rising edge at its registers.
 The models are written without a driving cell at the clock pin and with
-no source latency. The following table gives them (R12).
+no source latency. The following table gives them (R13).
 
 ======  ========================  ========================
 Corner  ``clk`` min, max (ps)     ``reg_clk`` min, max (ps)
 ======  ========================  ========================
-SS      349.0, 441.3              57.7, 60.4
-TT      267.7, 340.6              45.5, 47.7
-FF      223.3, 287.2              38.9, 40.6
+SS      343.2, 450.3              57.7, 60.4
+TT      265.4, 347.8              45.5, 47.6
+FF      222.4, 291.7              38.8, 40.6
 ======  ========================  ========================
 
 The ``reg_clk`` figures lie 19 to 21 ps below the table of insertion at
 SS, 11 to 13 ps at TT and 9 to 10 ps at FF. The ``clk`` minimum lies
-61.5 ps below at SS and the maximum 32.2 ps (TT 32.9 and 14.9 ps, FF 26.1
-and 14.1 ps). In R11 both ends of both clocks lay below the table by
+57.9 ps below at SS and the maximum 22.4 ps (TT 29.7 and 0.6 ps, FF 23.6
+and 0.0 ps). In R11 both ends of both clocks lay below the table by
 about what the SDC's BUFx2 adds at the clock pin (45 to 48 ps on ``clk``
-at SS). A driver adds the same to both ends, so it does not explain
-R12's different figures for the two ends of ``clk``, and their cause was
-not traced. The models include the block's insertion in their arcs, so
+at SS). A driver adds the same to both ends, so it does not explain the
+different figures for the two ends of ``clk`` in R12 and R13, and their
+cause was not traced. The models include the block's insertion in their arcs, so
 the chip's timing with them needs none of these figures. The table of
 insertion above is the one to balance the chip's tree with.
 
@@ -200,38 +203,38 @@ so that the chip's own drivers and tree apply, and the SS model carries
 the aging derate. Their arcs are counted from the edge at the block's
 clock pin and so include the block's insertion. A negative setup means
 that the data may arrive after the edge at the pin. The following table
-gives the worst setup and hold of each input group in the models of R12,
+gives the worst setup and hold of each input group in the models of R13,
 each the larger of rise and fall.
 
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 Group      Ports                                     Clock    Setup   Setup   Setup   Hold    Hold    Hold
                                                               SS      TT      FF      SS      TT      FF
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
-stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -142.3  -123.9  -112.2  260.3   210.5   186.4
+stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -158.7  -135.6  -121.3  281.7   223.9   196.8
            ``s_axis_tlast``, ``s_axis_tuser``,
            ``m_axis_tready``
-request    ``reg_req``                               reg_clk  34.7    19.6    12.4    2.3     6.8     12.3
-register   ``reg_we``, ``reg_addr``,                 clk      59.7    16.6    -7.1    331.4   260.7   224.9
+request    ``reg_req``                               reg_clk  35.1    19.9    12.6    2.0     6.6     12.1
+register   ``reg_we``, ``reg_addr``,                 clk      60.1    17.0    -6.4    328.5   258.6   223.1
            ``reg_wdata[0]`` to ``[15]``
-reset      ``rst_n``                                 clk      -315.8  -252.0  -216.0  none    none    none
-reset      ``reg_rst_n``                             clk      -312.9  -250.2  -214.7  none    none    none
+reset      ``rst_n``                                 clk      -316.1  -252.3  -216.3  none    none    none
+reset      ``reg_rst_n``                             clk      -313.2  -250.5  -214.9  none    none    none
 reset      ``reg_rst_n``                             reg_clk  2.1     -5.2    -7.7    none    none    none
-scan       ``scan_in[0]`` to ``[6]``                 clk      -171.7  -150.2  -139.3  263.2   208.7   178.1
-scan       ``scan_in[7]``                            reg_clk  17.9    7.8     2.5     11.7    14.8    15.5
+scan       ``scan_in[0]`` to ``[6]``                 clk      -205.6  -171.2  -152.4  284.6   223.3   188.0
+scan       ``scan_in[7]``                            reg_clk  18.1    7.9     2.6     11.5    14.8    15.4
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 
 Values are in picoseconds. The following table gives the range of
 clock-to-output delay of each output group at a 5 fF load, again the
-larger of rise and fall (R12).
+larger of rise and fall (R13).
 
 =========  ========================================  =======  ==============  ==============  ==============
 Group      Ports                                     Clock    SS (ps)         TT (ps)         FF (ps)
 =========  ========================================  =======  ==============  ==============  ==============
-stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      531.1 to 741.6  397.9 to 565.9  324.3 to 468.3
+stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      529.2 to 756.5  396.6 to 575.3  323.2 to 474.5
            ``m_axis_tlast``, ``s_axis_tready``
-register   ``reg_ack``, ``reg_rdata``                reg_clk  190.3 to 231.5  136.7 to 168.2  106.7 to 132.6
-scan       ``scan_out[0]`` to ``[6]``                clk      561.0 to 718.4  420.5 to 533.8  342.1 to 430.7
-scan       ``scan_out[7]``                           reg_clk  223.6           160.3           125.0
+register   ``reg_ack``, ``reg_rdata``                reg_clk  190.2 to 231.6  136.7 to 168.3  106.7 to 132.6
+scan       ``scan_out[0]`` to ``[6]``                clk      563.5 to 714.1  422.3 to 530.7  343.5 to 428.3
+scan       ``scan_out[7]``                           reg_clk  222.5           159.6           124.4
 =========  ========================================  =======  ==============  ==============  ==============
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` go straight to core registers,
@@ -252,7 +255,7 @@ with its SDC on the netlist and SPEF of the views.
 Power
 =====
 
-The following table gives the power of one copy in R12. Leakage is
+The following table gives the power of one copy in R13. Leakage is
 given for the standard cells and the SRAM macros apart, because the
 macros have only a typical view and their figure is an estimate at every
 corner. The power at the workload comes from the sign-off run, which
@@ -262,11 +265,11 @@ script, which reads each corner in a session of its own.
 =====================================  ================  ================  ================
 Figure                                 SS                TT                FF
 =====================================  ================  ================  ================
-Power at the workload, sign-off        not measured      137.3 mW          not measured
-Power at the workload, Liberty only    not measured      99.3 mW           not measured
-Leakage, standard cells                3.06 mW           0.39 mW           0.23 mW
+Power at the workload, sign-off        not measured      137.6 mW          not measured
+Power at the workload, Liberty only    not measured      99.6 mW           not measured
+Leakage, standard cells                3.08 mW           0.40 mW           0.24 mW
 Leakage, SRAM macros (estimate)        1.68 mW           1.68 mW           1.68 mW
-Leakage, total                         4.74 mW           2.07 mW           1.91 mW
+Leakage, total                         4.76 mW           2.07 mW           1.91 mW
 =====================================  ================  ================  ================
 
 The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25
@@ -274,31 +277,31 @@ C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest at
 SS, where the temperature is highest. The leakage rows use the tool's
 default switching activity. With the workload's activity the sign-off run
 gives 0.46 mW of standard-cell leakage at TT, because the leakage of a
-cell depends on the state of its pins. R11 gave 2.98, 0.38 and 0.22 mW
+cell depends on the state of its pins. R12 gave 3.06, 0.39 and 0.23 mW
 of standard-cell leakage at SS, TT and FF by the same method.
 
 The sign-off figure is the sign-off command's power of the final netlist
 with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
 bench's workload run (22.0 us, 12 tiles). Its switching activity covers
-every one of the 496,511 pins. That run drives the engine at its full
+every one of the 494,219 pins. That run drives the engine at its full
 tile rate, whereas a camera loads it to 48.9% (the block plan, section
 Load). The power of the engine while it waits between tiles is not
 measured. The following table gives the command's split of the sign-off
-figure in R12.
+figure in R13.
 
 ===============  ========
 Group            TT (mW)
 ===============  ========
-clock            21.5
+clock            21.9
 sequential       16.1
-combinational    20.8
+combinational    20.7
 SRAM macros      78.9
-total            137.3
+total            137.6
 ===============  ========
 
-The clock power is 4.8 mW above R11's (16.7 mW). The 509 buffers of
-R12's raise step, which delay its early register groups, draw 5.42 mW,
-and the rest of R12's tree draws about 0.5 mW less than R11's. The
+The clock power is 0.4 mW above R12's (21.5 mW) and 5.2 mW above R11's
+(16.7 mW). The 540 buffers of R13's raise step, which delay its early
+register groups, draw 5.74 mW (R12: 509 buffers, 5.42 mW). The
 SRAM figure holds two parts. The macros' own typical-only Liberty gives
 40.9 mW, about 3.1 mW for each, almost all of it internal power at the
 clock pin. The sign-off configuration adds the specification's SRAM power
@@ -307,7 +310,7 @@ macro, 38.0 mW in all. Both parts are estimates. The Liberty-only figure
 in the table above is the command's power without the added part. Because
 the Liberty view already draws about the specification's power, the
 sign-off figure may count the SRAMs twice, so the chip's budget should
-allow for any value between 99.3 mW and 137.3 mW.
+allow for any value between 99.6 mW and 137.6 mW.
 
 Supply
 ======
@@ -334,26 +337,24 @@ x = 3.16 + 10.8 k um for ``VSS`` and x = 6.76 + 10.8 k um for ``VDD``,
 with k from 0 to 26, so each pair is 2.0 um apart and the first ``VSS``
 strap starts 0.2 um inside the core's west edge. The chip feeds them
 through V9 from straps on the pad layer, or with M9 wires in line with
-them. R12's LEF abstract gives these pins as R11's did.
+them. R13's LEF abstract gives these pins as R12's and R11's did.
 
-The static IR drop of R12 is 1.19% (8.33 mV) on ``VDD`` and 1.52%
-(10.6 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
+The static IR drop of R13 is 1.17% (8.18 mV) on ``VDD`` and 1.48%
+(10.3 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
 rail. The worst ``VDD`` point is at a clock buffer of the tree near the
-south edge (``clkbuf_raise_45886788``, x = 129.5, y = 4.1 um), and the
+south edge (``clkbuf_raise_47486795``, x = 129.5, y = 4.05 um), and the
 worst ``VSS`` point at a buffer of the warp unit near the middle of the
-block (``u_refine/u_warp/place66489``, x = 109.2, y = 138.2 um). R11 gave
-0.80% and 0.69% at 132.5 mW. The drop rose by half on ``VDD`` and more
-than doubled on ``VSS``, while the power rose by 3.6%. Both worst points
-sit beside clock buffers that R12's tree placed close together on one
-rail. The ``VSS`` rail at y = 138.24 um, on the halo edge of the macros
-``u_grad`` and ``u_ref_pixels_1``, has no via stack to M5 over 43 um,
-and R12 put 37 uW of clock buffers on it. The grid and the source
-points are those of R11 (run record of R12's IR drop). The drop is an
-estimate, resting on the following assumptions:
+block (``u_refine/u_warp/place66499``, x = 108.3, y = 138.24 um). R12
+gave 1.19% and 1.52% at 137.3 mW, and R11 0.80% and 0.69% at 132.5 mW.
+The worst ``VSS`` point lies on the ``VSS`` rail at y = 138.24 um, on
+the halo edge of the macros ``u_grad`` and ``u_ref_pixels_1``, which has
+no via stack to M5 over 43 um and carries clock buffers of the tree. The
+grid and the source points are those of R11 (run record of R12's IR
+drop). The drop is an estimate, resting on the following assumptions:
 
 * every M9 pin is an ideal source, because the sign-off configuration
   names no source points, so each net is fed over its 27 pin shapes,
-* the current is that of the sign-off power above, 137.3 mW at TT, which
+* the current is that of the sign-off power above, 137.6 mW at TT, which
   includes the SRAM power of both parts,
 * each 256x128 macro draws 3 mW and the 256x64 macro 2 mW beyond its
   Liberty power, as the specification states,
@@ -362,8 +363,8 @@ estimate, resting on the following assumptions:
 
 The drop of the chip's own grid up to the M9 pins adds to the block's, so
 the chip's share and the block's must together stay within the chip's
-limit. Against a limit of 2% on the sum, R12 leaves the chip 0.48% on
-``VSS`` and 0.81% on ``VDD``.
+limit. Against a limit of 2% on the sum, R13 leaves the chip 0.52% on
+``VSS`` and 0.83% on ``VDD``.
 
 Resets and test mode
 ====================
@@ -395,8 +396,8 @@ start is as follows.
    and discards every beat and sets STATUS.resync.
 
 A register request raised during a core reset waits without an
-acknowledge until the reset ends and then completes. In R12's sign-off
-run the bench's reset runs passed on the RTL and on the final netlist,
+acknowledge until the reset ends and then completes. In R13's sign-off
+runs the bench's reset runs passed on the RTL and on the final netlist,
 and the four-state run found every control output known during reset and
 for 400 cycles after it.
 
@@ -405,7 +406,7 @@ synchronizers, and holds ``s_axis_tready``, ``m_axis_tvalid`` and
 ``reg_ack`` low, so that neither stream nor the register port transfers.
 While both resets stay high the registers keep their values. A scan test
 is run in the following order, which the bench's ``test_mode`` run
-follows. That run passed on the RTL and on R12's final netlist.
+follows. That run passed on the RTL and on R13's final netlist.
 
 1. Raise ``test_mode`` with both clocks running.
 2. Raise ``scan_en`` and shift (section Scan chains).
@@ -424,7 +425,7 @@ Scan chains
 The block has full scan, with the clock gates opened by ``scan_en``. Its
 22,929 flops are stitched into eight chains by placement, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives
-the chains of R12.
+the chains of R13.
 
 =========  ========  ===========  ===========================
 Chain      Clock     Flops        Pattern at ``scan_out``
@@ -440,10 +441,10 @@ QN only, so every flop inverts and a chain of odd length returns its
 pattern inverted. The longest chain loads in 3,271 shifts, or 32.7 us.
 The flow writes the order of every chain to its report
 ``build/flow/reports/scan_chains.txt``, which the pattern generator needs
-because the order follows placement. In R12 the scan shift simulation
+because the order follows placement. In R13 the scan shift simulation
 moved a 256-bit pattern through all eight chains of the final netlist,
 and mode shift met setup with 356.0 ps of slack at SS and hold with
-9.0 ps at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at
+8.1 ps at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at
 1, is not one of the timed modes. The two copies bring 16 chains to the
 chip.
 
@@ -451,16 +452,16 @@ Two copies on the chip
 ======================
 
 Each copy is a rectangle of 296.03 x 228.69 um (die area 67,698.6 um^2),
-with a core of 291.71 x 224.37 um inset by 2.16 um (R12). The block uses
+with a core of 291.71 x 224.37 um inset by 2.16 um (R13). The block uses
 M1 to M7 for signals and M8 and M9 for its supply, which also has straps
 on M5 and M6.
 
-The LEF abstract of R12 blocks M1 to M9 and the threshold-voltage layers
-over x = 0 to 293.87 um and y = 0 to 227.50 um, which is the die less a
-strip of 2.16 um along the east edge and 1.19 um along the north edge
-(R11: 1.61 um). The chip's router may use those strips. Over the rest of
-the block the chip can route only on the pad layer, for example its
-supply straps.
+The LEF abstract of R13 blocks M1 to M9 and the threshold-voltage layers
+over x = 0 to 293.87 um and y = 0 to 226.92 um, which is the die less a
+strip of 2.16 um along the east edge and 1.77 um along the north edge
+(R12: 1.19 um, R11: 1.61 um). The chip's router may use those strips.
+Over the rest of the block the chip can route only on the pad layer, for
+example its supply straps.
 
 The following table gives the effect of each orientation.
 
@@ -503,27 +504,22 @@ The following figures rest on estimates:
 * SRAM layout. The macros have an abstract and no layout, so the GDS holds
   them as empty cells, and the chip's DRC and LVS can't see inside them.
 
-The block is not signed off. The sign-off command on R12's GDS ended
-``SIGNOFF FAIL`` with 27 checks passed. Routing is clean, DRC and LVS
-pass, and setup and hold are met in both modes at SS, TT and FF (setup
-+6.6 ps at SS, hold +9.0 ps at FF). The verdict failed on the clock check
-only because its pending row of port skew had nothing left under it. That
-row was removed afterwards, and the command has not been run on the new
-list. The following misses stay open and go with R12's GDS into a chip
-built from it:
+The block is not signed off. The sign-off command on R13's GDS, run on
+bd0b739 with R13's views and pending list, ended ``SIGNOFF OPEN`` with
+28 checks passed (R13, sign-off on bd0b739). Routing is clean, DRC and
+LVS pass, and setup and hold are met in both modes at SS, TT and FF
+(setup +10.7 ps at SS, hold +8.1 ps at FF). Every clock pin is within
+45 ps (worst 38.9 ps at TT). The following misses stay open and go with
+R13's GDS into a chip built from it:
 
-* data transition, with 48 pins over 75 ps at SS and 4 at TT and FF,
-  worst 93.1 ps at the clock pin of the SRAM ``u_grad``. At TT and FF
-  they are the SRAM clock pins of ``u_grad`` and ``u_ref_census_0`` and
-  two loads of the refinement line buffer's root clock net, and at SS
-  also 41 data pins up to 84.4 ps, mostly in the warp unit,
-* clock transition, with 5 of 22,929 clock pins over 45 ps at TT (worst
-  46.1 ps),
-* clock layers, with 2,660 pieces of trunk wire below M5 outside pin
-  access on 982 trunk nets (1,143 um of trunk wire on M2 to M4, 421 um of
-  it pin access, against 15,657 um on M5 to M7).
+* data transition, with 2 pins over 75 ps at SS and none at TT and FF,
+  both in the warp unit (81.1 ps at ``u_refine/u_warp/hold87357/A`` and
+  79.2 ps at ``u_refine/u_warp/wire96563/Y``),
+* clock layers, with 2,697 pieces of trunk wire below M5 outside pin
+  access on 1,052 trunk nets (1,192 um of trunk wire on M2 to M4, 442 um
+  of it pin access, against 16,633 um on M5 to M7).
 
-The DRC deck of the flow ran on 138 of the die's 690 windows, and 55,733
+The DRC deck of the flow ran on 138 of the die's 690 windows, and 56,073
 markers in 17 rules that stock blocks also break were not judged. The kit
 has no LVS deck, so the command traced the GDS's metal and vias to the
 cells' pins and extracted no device. The power at the workload at SS and
@@ -532,32 +528,32 @@ FF and the power of the waiting engine are not measured.
 Sources of the figures
 ======================
 
-The following table gives the source of each figure of R12.
+The following table gives the source of each figure of R13.
 
 ===========================  ==================================================================
 Figures                      Source
 ===========================  ==================================================================
 pins, blockages, straps      the LEF abstract ``views/ofe.lef``
 clock insertion              the layout figures script (``flow/figures.py``) run by
-                             ``tests/signoff.sh`` on R12, one timing session for each corner
+                             ``tests/signoff.sh`` on R13, one timing session for each corner
 port registers               the same script, and the sign-off command's port-skew check
 reference latency            the same script, and the sign-off command's clock arrival figures
 Liberty arcs                 ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
                              tables read at 5 fF
-power, IR drop               the sign-off command on R12, its power and IR reports and its
+power, IR drop               the sign-off command on R13, its power and IR reports and its
                              table of the power of each instance
-leakage                      the layout figures script of commit 8693b38 on R12's routed
-                             database and SPEF, one session for each corner
-slack, transition, DRC, LVS  the sign-off command's report on R12
+leakage                      the layout figures script of ``tests/signoff.sh`` on R13, one
+                             session for each corner
+slack, transition, DRC, LVS  the sign-off command's report on R13
 scan chains                  the flow's ``scan_chains.txt`` and the scan shift simulation of
-                             ``tests/signoff.sh`` on R12
+                             ``tests/signoff.sh`` on R13
 clock layers                 the clock-layer report (``flow/clock_report.py``) of
-                             ``tests/signoff.sh`` on R12
+                             ``tests/signoff.sh`` on R13
 ===========================  ==================================================================
 
-The layout figures script ran on R12 a second time after the sign-off
-run, in the version that adds leakage, and its other figures equal
-those of the sign-off run. Each of its sessions reads only the graded
+Both sign-off runs of R13 ran the command and the project's own checks
+on the same routed database, and their figures agree. Each session of
+the layout figures script reads only the graded
 Liberty of its corner, as ``flow/config.mk`` lists it, then the routed
 database, the flow's SPEF and the func SDC with ``SIGNOFF_ROLE`` set to
 the corner. One corner is loaded at a time, because with several corners

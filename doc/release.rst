@@ -9,87 +9,93 @@ Design
 
 Release 1.0 hands the hard block ``ofe`` to chip integration: the routed
 block, its GDS and the hand-off views of ``make views``, with the
-integration notes. The block is one flat ASAP7 block, in R12 of 151,135
+integration notes. The block is one flat ASAP7 block, in R13 of 149,989
 standard cells and 13 SRAM macros on a die of 296.03 x 228.69 um, and
 the chip holds two copies of it.
 
-The block is not signed off, and no ``signoff run --release`` has passed.
-Release 1.0 has therefore not been made. These notes give the state that
-it would be made from, which is the routed block of run R12. Every figure
-below names R12, so that a later run can replace it row by row.
+The release candidate is the routed block of run R13. The block is not
+signed off, and ``signoff run --release`` was not run, because items are
+still open (section Open items). Release 1.0 has therefore not been made.
+Every figure below names R13, so that a later run can replace it row by
+row.
 
 Commits
 =======
 
-Run R12 rebuilt the block from R11's placed database in a build folder of
-its own, with the clock tree stage of 63acf6d and the ECO of a1cb007. The
-sign-off command then ran on the tree of 570c874, which commits R12's
-views. The following table gives the commits that R12's block rests on.
+Run R13 is ``make signoff`` on a clean clone of 80cbcd5 with an empty
+build folder, so every stage from synthesis to the GDS ran on that one
+commit. Commit bd0b739 commits R13's LEF and Liberty and removes the
+pending rows that R13 had met. The sign-off command then ran a second
+time on bd0b739, on the same database in the same build folder (R13,
+sign-off on bd0b739). The following table gives the commits that R13's
+block rests on.
 
 ==============================  =======  ==========================================
 Part                            Commit   Note
 ==============================  =======  ==========================================
 RTL                             db48349  frozen, built by every run from R1 on
-placement                       c28d087  R11's placed database, reused by R12
-clock tree to detailed route    63acf6d  R12's tree, global and detailed route
-ECO                             a1cb007  R12's repair and reroute
-views and sign-off run          570c874  views of R12, sign-off command on R12
+synthesis to GDS                80cbcd5  R13, ``make signoff`` from an empty folder
+views and pending list          bd0b739  views of R13, second sign-off run
 ==============================  =======  ==========================================
 
-R12 was not one ``make signoff`` from an empty build folder, and no such
-rebuild of 570c874 has been run. Commits after 570c874 change the
-global-route stage (e4e1767, its second transition repair), so
-``make signoff`` from a later commit redoes R12 from global route on and
-gives a different block. The release is to be taken from the commit whose
+The commits between 80cbcd5 and bd0b739 change only records, documents,
+the pending list, the recorded figures and the committed views, so ``make signoff`` on bd0b739 rebuilds the
+same block. The release is to be taken from the commit whose
 ``make signoff`` wrote the released GDS.
 
 Sign-off state
 ==============
 
-The sign-off command ran on R12's GDS at 12 threads in 27 minutes and
-ended ``SIGNOFF FAIL`` with 27 checks passed. The following table gives
-its checks.
+The second sign-off run of R13 took 27 minutes for the command, and its
+verdict read as follows::
+
+    SIGNOFF OPEN ofe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+
+The first run, on 80cbcd5, ended ``SIGNOFF FAIL`` with 25 checks passed.
+It failed on a pending row of clock transition with nothing left under
+it, and its rebuilt check stayed open because the committed views were
+still R12's. Commit bd0b739 answers both. The figures of the two runs are equal. The following table gives
+the checks of the second run.
 
 ========================================================  ============  ==========================================
-Checks                                                    Result (R12)  Note
+Checks                                                    Result (R13)  Note
 ========================================================  ============  ==========================================
-lock, design, bench, coverage, mutants, gatesim           pass
+design, bench, coverage, mutants, gatesim                 pass
 size, equiv, rtl, structure, crossings                    pass          equivalence compared with ``scan_en`` at 0
 placement, macros, grid, routing, power, ir               pass          power and IR drop are estimates
 drc, lvs                                                  pass          DRC on 138 of 690 windows
 corners, parasitics, slack, sdc, constrained, exceptions  pass
-rebuilt, goals                                            pass          committed views equal the rebuilt ones
-clocks                                                    fail          a pending row with nothing under it
-electrical                                                open          transition, on the pending list
-frozen, antenna, levels, faults, record                   n/a           see below
+clocks                                                    pass          no clock pin over 45 ps, port skew met
+rebuilt, goals, record                                    pass          committed views equal the rebuilt ones
+electrical                                                open          data transition, on the pending list
+lock, frozen, antenna, levels, faults                     n/a           see below
 ========================================================  ============  ==========================================
 
-The clock check failed only on its pending row of port skew, since R12 met
-port skew. The row was removed after the run, and the command has not been
-run on the list that remains. By R12's items that list would give
-``SIGNOFF OPEN``. The checks without a verdict had nothing to judge. The
-configuration freezes nothing, the kit has no antenna rules, the block
-holds no hardened block, the faults are planted only at a release, and
-``--record`` wrote the figures instead of comparing them.
+The checks without a verdict had nothing to judge. The lock check found
+no locked limits beside the checkout that it ran in, the configuration
+freezes nothing, the kit has no antenna rules, the block holds no
+hardened block, and the faults are planted only at a release. The
+record check held the run's figures to ``runs/signoff.csv``, which R13's
+first run had recorded.
 
-The project's own checks ran beside the command on R12. The scan shift
-simulation passed on all eight chains, the four-state reset run and the
-layout figures passed, and the clock-layer check failed.
+The project's own checks ran beside the command in both runs. The scan
+shift simulation passed on all eight chains, the four-state reset run
+and the layout figures passed, and the clock-layer check failed.
 
-The following table gives R12's main figures against the specification.
+The following table gives R13's main figures against the specification.
 
 ============================  ======================  ======================================
-Figure                        Specification           R12
+Figure                        Specification           R13
 ============================  ======================  ======================================
-setup at SS, aged, with OCV   met at 909 ps           +6.6 ps, mode func
-hold at SS and FF             met                     +27.1 ps at SS, +9.0 ps at FF
+setup at SS, aged, with OCV   met at 909 ps           +10.7 ps, mode func
+hold at SS and FF             met                     +21.9 ps at SS, +8.1 ps at FF
 tile period                   2,048 cycles or fewer   1,766.5 cycles
-data transition               75 ps on data nets      48 pins over at SS, 4 at TT and FF
-clock transition              45 ps on clock nets     5 pins over at TT, worst 46.1 ps
-clock trunks on M5 to M7      every trunk net         2,660 pieces below M5 (fails)
-SLVT share                    32% at most             8.90%
-static IR drop (estimate)     2% a rail               1.19% ``VDD``, 1.52% ``VSS``
-power at TT (estimate)        none                    137.3 mW at the workload
+data transition               75 ps on data nets      2 pins over at SS, none at TT and FF
+clock transition              45 ps on clock nets     none over, worst 38.9 ps at TT
+clock trunks on M5 to M7      every trunk net         2,697 pieces below M5 (fails)
+SLVT share                    32% at most             9.09%
+static IR drop (estimate)     2% a rail               1.17% ``VDD``, 1.48% ``VSS``
+power at TT (estimate)        none                    137.6 mW at the workload
 coverage                      90% lines, branches     99.6% lines, 99.5% branches
 mutants caught                85% and 70%             28 of 30, 17 of 20
 ============================  ======================  ======================================
@@ -97,33 +103,29 @@ mutants caught                85% and 70%             28 of 30, 17 of 20
 Open items
 ==========
 
-Each miss of R12 stands in ``signoff/pending`` with its figure. The
+Each miss of R13 stands in ``signoff/pending`` with its figure. The
 following table gives them with their reasons.
 
 ==========================  ======================================  ==========================================================
-Pending row                 Figure (R12)                            Reason
+Pending row                 Figure (R13)                            Reason
 ==========================  ======================================  ==========================================================
-``ofe:electrical:slew/*``   data transition, 48 pins over 75 ps     At TT and FF only clock pins: the SRAM clock pins of
-                            at SS, 4 at TT and FF, worst 93.1 ps    ``u_grad`` and ``u_ref_census_0``, whose transition the
-                            at the clock pin of ``u_grad``          wire sets (a BUFx24 driver still gave 87 ps), and two
-                                                                    loads of the refinement line buffer's root clock net.
-                                                                    At SS also 41 data pins up to 84.4 ps, mostly in the warp
-                                                                    unit, that the ECO's reroute brought back over.
-``ofe:clocks:slew/*``       clock transition, 5 of 22,929 clock     Worst at ``u_refine/g_fetch_cur[0].row[9]``. The cause
-                            pins over 45 ps at TT, worst 46.1 ps    was not traced on R12.
-``clock_layers``            2,660 trunk wire pieces below M5        The router drops from M5 at the first M4 track of each
-                            outside pin access on 982 trunk nets    pin's routing cell, with or without other nets (runs L1
-                                                                    and L2). A trunk pass of its own with M2 to M4 kept out
+``ofe:electrical:slew/*``   data transition, 2 pins over 75 ps at   Both pins are in the warp unit:
+                            SS, none at TT and FF, worst 81.1 ps    ``u_refine/u_warp/hold87357/A`` (81.1 ps) and
+                                                                    ``u_refine/u_warp/wire96563/Y`` (79.2 ps). The ECO had
+                                                                    repaired them on the extracted wires, and its reroute of
+                                                                    72 nets brought them back over. Three rebuilds (R11, R12
+                                                                    and R13) attacked this item at different causes.
+``clock_layers``            2,697 trunk wire pieces below M5        The router drops from M5 at the first M4 track of each
+                            outside pin access on 1,052 trunk       pin's routing cell, with or without other nets (runs L1
+                            nets                                    and L2). A trunk pass of its own with M2 to M4 kept out
                                                                     cut the pieces by 62% on a window (L6 and L7) and has not
                                                                     run on the whole block.
 ==========================  ======================================  ==========================================================
 
-The global-route stage's second repair took every data pin under 75 ps
-on R11's databases (runs T1 and T2) and has not run in a rebuild. The
-SRAM clock pins need a buffer near the macro pin or a shorter net from
-the tree. The clock tree also misses the block plan's 30 ps of skew and
-about 300 ps of insertion (63.0 ps and 431.2 ps at SS in R12), which is
-no pending row because the sign-off command does not judge it.
+The clock tree also misses the block plan's 30 ps of skew and about
+300 ps of insertion (71.5 ps and 431.7 ps at SS in R13), which is no
+pending row because the sign-off command does not judge it. Hold at FF
+is thin, +8.1 ps on the sign-off command's extraction.
 
 Figures that rest on the SRAMs' typical-only views are estimates: SRAM
 timing at every corner, the SRAM clock arrivals, the power and the IR
@@ -140,7 +142,7 @@ hours. ``SIGNOFF_THREADS`` sets the command's cores, and
 ``SIGNOFF_ARGS`` passes options to it, for example ``--record`` to renew
 ``runs/signoff.csv`` or ``--release``.
 
-Detailed routing peaked at 47.0 GB in R12 and at 47.8 GB in R2, so
+Detailed routing peaked at 47.7 GB in R13 and at 47.8 GB in R2, so
 ``make route`` stops unless memory and swap together reach 64 GB. On a
 machine with 47 GB of memory, a swap file of at least 17 GB must be
 enabled before the run. R12 held up to 19 GB in swap.
@@ -172,18 +174,19 @@ The LEF abstract and the three Liberty models are also committed in
 Checksums
 =========
 
-The following table gives the SHA-256 checksums of R12's views as
-committed in 570c874 and of R12's GDS (``build/flow/results/6_final.gds``).
-R12's sign-off run recorded the same checksums for its inputs.
+The following table gives the SHA-256 checksums of R13's views as
+committed in bd0b739 and of R13's GDS (``build/flow/results/6_final.gds``).
+The second sign-off run of R13 recorded the same checksums for its
+inputs.
 
 =================  ================================================================
-File               SHA-256 (R12)
+File               SHA-256 (R13)
 =================  ================================================================
-``ofe.lef``        178b2703d1250759641f3e2c22cc15f220a1f4fff98f4575e646a408270fbba4
-``ofe_SS.lib``     661ce866a97246a11b2aed4df64fd79d67d8df26d5feadb02bbe9491265f9b13
-``ofe_TT.lib``     492090ddd375351e5600148d87a8953b0eeec1bebfbb99d3fbf9e36dc550e5a8
-``ofe_FF.lib``     9f47e3641464e3ed1e2bf23b77db50bafe498989cbc479c58f3e2329399fc62f
-GDS                190547fa2368abe4c938f5fe87575f6357156771493e0a09613b43b0ecd78d93
+``ofe.lef``        97af50814121a939c6e1512beb473455a2432854143bbfa01a1dec99e4909235
+``ofe_SS.lib``     9ee57888ccdbc8f7bb6b1d2976fee3b77a81fdff64d348b3d010ae33ca32858c
+``ofe_TT.lib``     cab2e196f5fcdeb677249522d038c327c437ab8f4fde81a7670225a4e0eabc43
+``ofe_FF.lib``     54d7617eba0af614622c0046d72a318d2a2774a9d748f84af25b0076b08d8ffc
+GDS                77bc59378e1dd2086b8a12d1f654861a4866bbbe9d0dd8cafa6468aa437f4ef5
 =================  ================================================================
 
 Release run
@@ -206,6 +209,6 @@ differs from a sign-off run in the following ways:
 
 The clock-layer fault can be judged only once the clock-layer check
 passes on the routed block, and the scan-shift fault has been seen to
-fail on the placed netlist only. Before a release run can pass, the two
-transition items and the clock layers must therefore be met and their
-rows removed.
+fail on the placed netlist only. Before a release run can pass, data
+transition and the clock layers must therefore be met and their rows
+removed.

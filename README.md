@@ -88,10 +88,10 @@ figure. The main ones follow.
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
   port shows at LANES = 5 (`runs/f5_function.rst`).
-- The hand-off views in `views/` are R13's. The integration notes
-  (`doc/integration.rst`) and the release notes (`doc/release.rst`)
-  still give R12's figures. No release has been made, since
-  `signoff run --release` needs nothing open.
+- The hand-off views in `views/`, the integration notes
+  (`doc/integration.rst`) and the release notes (`doc/release.rst`) are
+  R13's. No release has been made, since `signoff run --release` needs
+  nothing open.
 
 ## Test command
 
