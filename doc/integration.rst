@@ -19,8 +19,7 @@ run table lists. Commit bd0b739 carries its views. It is not signed off
 ``build/views``. The LEF abstract and the three Liberty models are also
 committed in ``views/``, written from R13. The sign-off run on
 bd0b739 (R13, sign-off on bd0b739) found them equal to the views that
-it rebuilt. The following table lists the
-views.
+it rebuilt. The following table lists the views.
 
 ==================  ============================================================
 View                Contents
@@ -164,7 +163,8 @@ and 0.0 ps). In R11 both ends of both clocks lay below the table by
 about what the SDC's BUFx2 adds at the clock pin (45 to 48 ps on ``clk``
 at SS). A driver adds the same to both ends, so it does not explain the
 different figures for the two ends of ``clk`` in R12 and R13, and their
-cause was not traced. The models include the block's insertion in their arcs, so
+cause was not traced. The models include the block's insertion in their
+arcs, so
 the chip's timing with them needs none of these figures. The table of
 insertion above is the one to balance the chip's tree with.
 
@@ -267,9 +267,9 @@ Figure                                 SS                TT                FF
 =====================================  ================  ================  ================
 Power at the workload, sign-off        not measured      137.6 mW          not measured
 Power at the workload, Liberty only    not measured      99.6 mW           not measured
-Leakage, standard cells                3.08 mW           0.40 mW           0.24 mW
-Leakage, SRAM macros (estimate)        1.68 mW           1.68 mW           1.68 mW
-Leakage, total                         4.76 mW           2.07 mW           1.91 mW
+Leakage, standard cells                3.084 mW          0.397 mW          0.235 mW
+Leakage, SRAM macros (estimate)        1.676 mW          1.676 mW          1.676 mW
+Leakage, total                         4.760 mW          2.073 mW          1.910 mW
 =====================================  ================  ================  ================
 
 The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25
