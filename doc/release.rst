@@ -39,8 +39,8 @@ views and pending list          bd0b739  views of R13, second sign-off run
 ==============================  =======  ==========================================
 
 The commits between 80cbcd5 and bd0b739 change only records, documents,
-the pending list, the recorded figures and the committed views, so ``make signoff`` on bd0b739 rebuilds the
-same block. The release is to be taken from the commit whose
+the pending list, the recorded figures and the committed views, so
+``make signoff`` on bd0b739 rebuilds the same block. The release is to be taken from the commit whose
 ``make signoff`` wrote the released GDS.
 
 Sign-off state
@@ -54,8 +54,9 @@ verdict read as follows::
 The first run, on 80cbcd5, ended ``SIGNOFF FAIL`` with 25 checks passed.
 It failed on a pending row of clock transition with nothing left under
 it, and its rebuilt check stayed open because the committed views were
-still R12's. Commit bd0b739 answers both. The figures of the two runs are equal. The following table gives
-the checks of the second run.
+still R12's. Commit bd0b739 answers both. The figures that both runs
+report are equal. The following table gives the checks of the second
+run.
 
 ========================================================  ============  ==========================================
 Checks                                                    Result (R13)  Note
