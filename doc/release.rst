@@ -40,8 +40,8 @@ views and pending list          bd0b739  views of R13, second sign-off run
 
 The commits between 80cbcd5 and bd0b739 change only records, documents,
 the pending list, the recorded figures and the committed views, so
-``make signoff`` on bd0b739 rebuilds the same block. The release is to be taken from the commit whose
-``make signoff`` wrote the released GDS.
+``make signoff`` on bd0b739 rebuilds the same block. The release is to
+be taken from the commit whose ``make signoff`` wrote the released GDS.
 
 Sign-off state
 ==============
