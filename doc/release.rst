@@ -200,7 +200,7 @@ differs from a sign-off run in the following ways:
 * an item that fails is a failure even where ``signoff/pending`` lists
   it, so the verdict must be ``SIGNOFF PASS`` with no pending row of the
   command left,
-* the six faults of the project's own checks in ``signoff/ofe.toml`` are
+* the seven faults of the project's own checks in ``signoff/ofe.toml`` are
   planted, each in a copy of the project and its build, and each must
   make its check fail with its stated message where the check passes
   without it, a crash being no catch,
