@@ -113,6 +113,7 @@ R13  80cbcd5  detailed route 6     n/a       n/a        n/a   n/a       0       
 R13  80cbcd5  ECO extracted        +10.4     0          +1.4  n/a       n/a       63 slew pins         ``r13_route.rst``
 R13  80cbcd5  ECO route 3          +10.7     0          +1.4  n/a       0         2 slew pins          ``r13_route.rst``
 R13  80cbcd5  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   45.2% of free core   ``r13_route.rst``
+R13  bd0b739  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   SIGNOFF OPEN         ``r13_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -209,6 +210,7 @@ C20    7c6558c  .ci/run on a clean clone         9 passed, 0 failed, 18.3 minute
 C21    570c874  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minutes                      ``r12_route.rst``
 C22    e4e1767  .ci/run on a clean clone         9 passed, 0 failed, 17.1 minutes                      ``r12_route.rst``
 C23    bf5f6bd  .ci/run on a clean clone         9 passed, 0 failed, 18.9 minutes                      ``r13_route.rst``
+C24    bd0b739  .ci/run on a clean clone         9 passed, 0 failed, 21.2 minutes                      ``r13_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

@@ -207,11 +207,28 @@ SLVT share                     8.90%               9.09%
 trunk pieces below M5          2,660               2,697
 =============================  ==================  ==================
 
+Sign-off on bd0b739
+===================
+
+Commit bd0b739 commits R13's views and removes the two rows. ``make
+signoff`` on it, in the same clone and build folder, rebuilt no stage
+and ran the command at 12 threads (27 min)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN ofe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+    PASS  scan_shift (473 s)
+    PASS  xprop (1 s)
+    FAIL  clock_layers (5 s)
+    PASS  figures (504 s)
+
+Its figures equal the first run's, and the record check passed against
+the table that the first run wrote. The lock check is not applicable in
+a clone that has no locked limits beside it. The open items are data
+transition (2 pins at SS) and the clock-layer check.
+
 Not checked
 ===========
 
-The sign-off command has not run on the commit with R13's views and
-without the two rows, so the verdict of that commit is not yet known.
 The skew at SS rose by 8.5 ps against R12, from the SRAM pin buffers and
 the split nets, which the raise step balanced only in part; this was
 not traced further. The gate of ``u_refine/g_fetch_cur[3]``, whose branch

@@ -29,9 +29,11 @@ with routing, DRC and LVS clean, setup and hold met in both modes at
 SS, TT and FF, and every clock pin within 45 ps. Its verdict read
 `SIGNOFF FAIL` for two reasons that the run itself removes: the
 pending row of clock transition had nothing left under it, and the
-committed views were R12's. The commit that follows the run removes
-both rows and commits R13's LEF and Liberty, and the sign-off command
-has not yet run again on that commit. What remains open is data transition
+committed views were R12's. Commit bd0b739 removes both rows and
+commits R13's LEF and Liberty, and the sign-off command then ran again
+from the same build folder (no stage rebuilt, 27 minutes at 12 threads)
+and ended with `SIGNOFF OPEN ofe (not signed off): 28 passed; open:
+electrical`. What remains open is data transition
 (2 pins at SS, worst 81.1 ps) and the project's own clock-layer check
 (2,697 pieces). The scan shift simulation, the four-state reset run
 and the layout figures pass. Every figure below names its run, whose
@@ -105,7 +107,7 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it. CI runs C18 to C23 took 16.7 to 22.7 minutes.
+and calls it. CI runs C18 to C24 took 16.7 to 22.7 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
