@@ -93,6 +93,12 @@ module ofe #(
   logic         hdr_ready;
   logic         load_ready;
   logic         hdr_take;
+  logic         hdr_push;
+  logic [20:0]  hdr_bits;
+  logic [3:0]   hdr_lambda;
+  logic [15:0]  hdr_alpha2;
+  logic [3:0]   lambda;
+  logic [15:0]  alpha2;
   logic         pix_valid;
   logic         pix_ready;
   logic         vec_valid;
@@ -106,6 +112,12 @@ module ofe #(
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
+    .lambda        (lambda),
+    .alpha2        (alpha2),
+    .hdr_push      (hdr_push),
+    .hdr_bits      (hdr_bits),
+    .hdr_lambda    (hdr_lambda),
+    .hdr_alpha2    (hdr_alpha2),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_kind     (beat_kind),
@@ -162,8 +174,6 @@ module ofe #(
   logic          tile_out_done;
   logic          front_busy;
   logic          back_busy;
-  logic [3:0]    lambda;
-  logic [15:0]   alpha2;
   logic [3:0]    tile_lambda;
 
   ofe_ctrl u_ctrl (
@@ -173,8 +183,8 @@ module ofe #(
     .hdr_take        (hdr_take),
     .hdr_data        (beat_data),
     .hdr_ready       (hdr_ready),
-    .lambda          (lambda),
-    .alpha2          (alpha2),
+    .lambda          (hdr_lambda),
+    .alpha2          (hdr_alpha2),
     .tile_lambda     (tile_lambda),
     .load_ready      (load_ready),
     .tile_beats_done (beat_take & beat_last),
@@ -222,8 +232,8 @@ module ofe #(
     .err_type   (err_type),
     .err_last   (err_last),
     .tile_done  (tile_out_done),
-    .hdr_take   (hdr_take),
-    .hdr_bits   (beat_data[20:0]),
+    .hdr_push   (hdr_push),
+    .hdr_bits   (hdr_bits),
     .front_busy (front_busy),
     .back_busy  (back_busy),
     .out_busy   (out_busy),

@@ -11,6 +11,12 @@ module ofe_axis_in (
   input  logic         s_axis_tvalid,
   input  logic         s_axis_tlast,
   output logic         s_axis_tready,
+  input  logic [3:0]   lambda,
+  input  logic [15:0]  alpha2,
+  output logic         hdr_push,
+  output logic [20:0]  hdr_bits,
+  output logic [3:0]   hdr_lambda,
+  output logic [15:0]  hdr_alpha2,
   output logic         beat_valid,
   input  logic         beat_ready,
   output logic [2:0]   beat_kind,
@@ -46,11 +52,17 @@ module ofe_axis_in (
   logic                 ready_q;
   logic                 edge_valid;
   logic [WORD_BITS-1:0] edge_word;
+  logic [3:0]           edge_lambda;
+  logic [15:0]          edge_alpha2;
 
   assign s_axis_tready = ready_q & ~rst & ~test_mode;
 
+  // LAMBDA and ALPHA2 are sampled at the transfer edge of every beat, so
+  // that a header keeps the values that stood when the port took it.
   always_ff @(posedge clk) begin
-    edge_word <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    edge_word   <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    edge_lambda <= lambda;
+    edge_alpha2 <= alpha2;
   end
 
   always_ff @(posedge clk) begin
@@ -129,20 +141,56 @@ module ofe_axis_in (
   // Position in the tile
   // ---------------------------------------------------------------
 
+  function automatic logic [9:0] last_index(input logic [2:0] kind, input logic stripes);
+    case (kind)
+      KIND_CURRENT:   last_index = LAST_CURRENT;
+      KIND_REFERENCE: last_index = stripes ? LAST_STRIPES : LAST_STRIPE;
+      KIND_COARSE:    last_index = LAST_COARSE;
+      KIND_PREVIOUS:  last_index = LAST_PREVIOUS;
+      default:        last_index = 10'd0;
+    endcase
+  endfunction
+
+  // Push side
+  logic [2:0] push_kind;
+  logic [9:0] push_index;
+  logic       push_row_start;
+  logic       push_end;
+
+  assign push_end = push_index == last_index(push_kind, push_row_start);
+  assign hdr_push = push & (push_kind == KIND_HEADER);
+  assign hdr_bits = edge_word[20:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_kind  <= KIND_HEADER;
+      push_index <= 10'd0;
+    end else if (push) begin
+      if (push_end) begin
+        push_kind  <= (push_kind == KIND_PREVIOUS) ? KIND_HEADER : push_kind + 3'd1;
+        push_index <= 10'd0;
+      end else begin
+        push_index <= push_index + 10'd1;
+      end
+    end
+  end
+
+  // A tile is far longer than the buffer, so the next header cannot enter
+  // before this one leaves, and one copy of the settings is enough.
+  always_ff @(posedge clk) begin
+    if (hdr_push) begin
+      push_row_start <= edge_word[18];
+      hdr_lambda     <= edge_lambda;
+      hdr_alpha2     <= edge_alpha2;
+    end
+  end
+
+  // Pop side
   logic       row_start;
   logic [9:0] kind_last;
   logic       kind_end;
 
-  always_comb begin
-    case (beat_kind)
-      KIND_CURRENT:   kind_last = LAST_CURRENT;
-      KIND_REFERENCE: kind_last = row_start ? LAST_STRIPES : LAST_STRIPE;
-      KIND_COARSE:    kind_last = LAST_COARSE;
-      KIND_PREVIOUS:  kind_last = LAST_PREVIOUS;
-      default:        kind_last = 10'd0;
-    endcase
-  end
-
+  assign kind_last = last_index(beat_kind, row_start);
   assign kind_end  = beat_index == kind_last;
   assign beat_last = beat_kind == KIND_PREVIOUS && kind_end;
 

@@ -71,7 +71,10 @@ module ofe_reg_port (
   );
 
   // The host holds address and data stable while the request is high.
-  assign acc_valid = request_sync & ~core_ack & ~core_rst;
+  // During a port reset, and after it while a request from before the
+  // reset still leaves the synchronizer, core_ack follows request_sync so
+  // that no access is made with the idle bus.
+  assign acc_valid = request_sync & ~core_ack & ~core_rst & ~port_core_rst;
   assign acc_we = reg_we;
   assign acc_addr = reg_addr;
   assign acc_wdata = reg_wdata;
@@ -79,7 +82,7 @@ module ofe_reg_port (
   // Reset from reg_rst_n only, so that a core reset never drops a taken access.
   always_ff @(posedge clk) begin
     if (port_core_rst)
-      core_ack <= 1'b0;
+      core_ack <= request_sync;
     else if (core_ack)
       core_ack <= request_sync;
     else

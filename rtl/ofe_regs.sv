@@ -17,7 +17,7 @@ module ofe_regs #(
   input  logic        err_type,
   input  logic        err_last,
   input  logic        tile_done,
-  input  logic        hdr_take,
+  input  logic        hdr_push,
   input  logic [20:0] hdr_bits,
   input  logic        front_busy,
   input  logic        back_busy,
@@ -84,7 +84,7 @@ module ofe_regs #(
   always_ff @(posedge clk) begin
     if (rst)
       header <= 21'd0;
-    else if (hdr_take)
+    else if (hdr_push)
       header <= hdr_bits;
   end
 
