@@ -404,20 +404,25 @@ for 400 cycles after it.
 ``test_mode`` at 1 takes each reset straight from its pin, past the
 synchronizers, and holds ``s_axis_tready``, ``m_axis_tvalid`` and
 ``reg_ack`` low, so that neither stream nor the register port transfers.
-While both resets stay high the registers keep their values. A scan test
-is run in the following order, which the bench's ``test_mode`` run
-follows. That run passed on the RTL and on R13's final netlist.
+While both resets stay high the registers keep their values. When
+``test_mode`` is lowered again with both resets high and ``scan_en`` low,
+the streams and a pending register access go on where they stopped. A scan
+test is run in the following order.
 
 1. Raise ``test_mode`` with both clocks running.
 2. Raise ``scan_en`` and shift (section Scan chains).
-3. Lower ``rst_n`` and ``reg_rst_n`` with ``test_mode`` still high,
-   because the shift leaves pattern data in every register.
-4. Lower ``scan_en`` and ``test_mode`` with both resets still low, and hold
-   the resets low for at least 3 periods of each clock after that. The
-   synchronizers hold pattern data until two edges have passed. The bench
-   holds 16 cycles on each side of this step.
-5. Release the resets. The block then starts as in steps 3 and 4 of the
+3. Lower ``rst_n`` and ``reg_rst_n`` with ``test_mode`` and ``scan_en``
+   still high, because the shift leaves pattern data in every register.
+4. Lower ``scan_en`` and run at least 3 edges of each clock with
+   ``test_mode`` still high, so that the reset synchronizers load their
+   resets while ``test_mode`` bypasses them.
+5. Lower ``test_mode`` with both resets still low.
+6. Release the resets. The block then starts as in steps 3 and 4 of the
    normal start.
+
+The bench's ``test_mode`` run lowers ``scan_en`` and ``test_mode`` together
+after 16 cycles with both resets low, so it does not follow steps 4 and 5.
+That run passed on the RTL and on R13's final netlist.
 
 Scan chains
 ===========

@@ -46,7 +46,9 @@ Both resets are asynchronous inputs, synchronized inside the block by two
 stages. ``rst_n`` must be held low for at least 3 ``clk`` periods, and
 ``reg_rst_n`` for at least 3 ``reg_clk`` periods, because ``reg_rst_n`` is
 synchronized into both clocks. A shorter pulse can reach one domain and not
-the other. The clocks must run during reset.
+the other. The clocks must run during reset. ``reg_clk`` may stop while no
+register access and no port reset is in progress, because the engine runs on
+``clk`` alone.
 
 Input stream
 ============
@@ -107,8 +109,10 @@ The engine counts beats and takes each one by its position in the tile,
 not by its ``s_axis_tuser`` or ``s_axis_tlast``. Where ``s_axis_tuser``
 differs from the type of the position, STATUS.type_error is set. Where
 ``s_axis_tlast`` is high on a beat that is not the tile's last, or low on
-the last, STATUS.last_error is set. In both cases the beat is used as its
-position says, and the tile completes and gives its 512 output beats.
+the last, STATUS.last_error is set. The bit is set when the beat leaves
+the port's input buffer, which can be well after its transfer while the tile
+waits to load. In both cases the beat is used as its position says, and the
+tile completes and gives its 512 output beats.
 
 The engine does not realign itself when a tile has too few or too many
 beats. Every later beat is then taken at a shifted position, so TLAST falls
@@ -137,8 +141,8 @@ of the first row start is discarded whole.
 Flow control
 ------------
 
-After a header has been taken, ``s_axis_tready`` stays low until the tile
-may load (the interlocks of the block plan, section Tile schedule), and it
+The port takes a header and up to two more beats into its input buffer.
+``s_axis_tready`` then stays low until the tile may load (the interlocks of the block plan, section Tile schedule), and it
 drops during the load when the census unit falls behind. It is low while the
 core is in reset and in test mode. The input may pause at any beat
 (``s_axis_tvalid`` low) without changing the result.
@@ -187,6 +191,12 @@ Address  Name       Access  Reset           Fields
 =======  =========  ======  ==============  =========================================================
 
 Bits not listed read 0 and ignore writes.
+
+Front busy is set while the front holds a tile (load, census or search),
+back busy from the start of pass 1 to the end of sweep 4, and output busy
+while the packer reads a tile from flow memory B. Up to four beats of the
+tile can still wait at ``m_axis`` after output busy falls. The engine is
+idle when the three bits are 0 and ``m_axis_tvalid`` is low.
 
 LAMBDA and ALPHA2 are captured when a tile's header is taken. The tile's
 search uses the captured lambda and its pass 1 the captured alpha^2, so
@@ -249,7 +259,8 @@ Core reset after the core has taken an access      the access completes: a read 
                                                    a write has been made and is then cleared by the reset
 Port reset during an access                        ``reg_ack`` falls, the access ends. A write already taken
                                                    stays made. A request still high when the reset ends is
-                                                   taken as a new access
+                                                   taken as a new access. ``reg_rdata`` is undefined until
+                                                   the next read is acknowledged
 First access after either reset ends               taken and completed normally
 Load against a pass 1 still reading its window     ``s_axis_tready`` stays low until that pass 1 has ended
 Pass 1 read against a census write to one macro    the write goes first and the read is repeated, with no

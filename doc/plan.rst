@@ -112,7 +112,8 @@ in this order.
 
 A seed vector s (Q4) is rounded to whole pixels as (s + 8) >>> 4, where >>>
 is an arithmetic shift (round half up). The coarse seed is doubled first:
-(2 s + 8) >>> 4. The neighbour seed is already an integer. Each component is
+(2 s + 8) >>> 4. Both are computed without overflow. The neighbour seed is
+already an integer. Each component is
 then clamped so that the seed's 8x8 reference patch lies inside the window:
 
 * su in [-30 - 4 bx, 58 - 4 bx]
@@ -245,8 +246,9 @@ LANES = 5.
 Three interlocks keep the stages apart.
 
 1. A load never writes a pixel-ring slot or a current-pixel half that pass 1
-   of an earlier tile still reads. After the header, ``s_axis_tready`` stays
-   low until that pass 1 has ended. A tile that is not a row start waits for
+   of an earlier tile still reads. The port takes the header and up to two
+   more beats into its skid buffer, and ``s_axis_tready`` then stays low
+   until that pass 1 has ended. A tile that is not a row start waits for
    pass 1 of the tile two before it. A row start waits for every earlier
    pass 1.
 2. A search starts only with a free vector bank, that is, once the back has
@@ -389,6 +391,9 @@ Clock      Port         func      shift     Registers
 clk        ``clk``      0.909 ns  10 ns     all but the register port's reg_clk side
 reg_clk    ``reg_clk``  5.0 ns    10 ns     register port front end
 =========  ===========  ========  ========  ==========================================
+
+Either clock may run slower than rated as long as the ``reg_clk`` period is
+at least the ``clk`` period.
 
 Each reset is synchronized into its own domain by two stages
 (``ofe_sync``). There are three synchronized resets: the core reset
