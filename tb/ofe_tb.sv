@@ -311,6 +311,15 @@ module ofe_tb;
     end
   endtask
 
+  // The bus is free once the request is low, so another access is put
+  // on it at once.
+  task automatic reg_drop(input logic we, input logic [11:0] addr, input logic [31:0] wdata);
+    reg_req   = 1'b0;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+  endtask
+
   task automatic reg_finish(output logic [31:0] rdata);
     reg_wait_ack(1'b1, "rise");
     rdata = reg_rdata;
@@ -822,7 +831,7 @@ module ofe_tb;
           port_reset_pulse(4);
           begin
             repeat (3) @(negedge reg_clk);
-            reg_req = 1'b0;
+            reg_drop(1'b1, ADDR_LAMBDA, 32'hE802_D77B);
           end
         join
         for (int i = 0; i < 12; i++) begin
@@ -856,6 +865,25 @@ module ofe_tb;
     port_reset_pulse(4);
     reg_finish(rdata);
     reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, 32'h9, "write taken before port reset");
+
+    // request dropped as the reset falls, another write on the bus
+    for (int delay = 1; delay <= 6; delay++) begin
+      bit acknowledged;
+      reg_write(ADDR_LAMBDA, LAMBDA_RESET);
+      @(negedge reg_clk);
+      reg_raise(1'b1, ADDR_LAMBDA, 32'h721B_9513);
+      repeat (delay) @(negedge reg_clk);
+      acknowledged = reg_ack;
+      reg_rst_n    = 1'b0;
+      reg_drop(1'b1, ADDR_LAMBDA, 32'hE802_D77B);
+      repeat (3) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      reg_read(ADDR_LAMBDA, rdata);
+      if (rdata !== 32'h3 && (acknowledged || rdata !== LAMBDA_RESET)) begin
+        fail($sformatf("write of 3 cut by a port reset %0d reg_clk cycles after the request (reg_ack %b) leaves LAMBDA %h",
+                       delay, acknowledged, rdata));
+      end
+    end
   endtask
 
   // ===============================================================
