@@ -66,7 +66,8 @@
       "+test=translate",
       "+test=test_mode",
       "+test=resync",
-      "+test=settings"
+      "+test=settings",
+      "+test=header_settings"
     ]
   },
   "spec": "doc/plan.rst",

@@ -261,6 +261,10 @@ def row_of(tile_y, count):
     return [(tile_x, tile_y, tile_x == 0) for tile_x in range(count)]
 
 
+def row_from(first_x, tile_y, count):
+    return [(tile_x, tile_y, tile_x == first_x) for tile_x in range(first_x, first_x + count)]
+
+
 CASES = [
     Case(name="workload", seed=11, width=256, height=128,
          tiles=row_of(0, 6) + row_of(1, 6), motion=workload_motion,
@@ -310,6 +314,20 @@ CASES = [
          penalty=0, alpha2=16, coarse_present=True, previous_present=True,
          coarse_noise=3, previous_noise=6, tolerance=4, radius=2, waves=3,
          changes=((2, 15, 4000),)),
+
+    # The output is held while tile 4 loads and the settings are written before tile 5 is offered
+    Case(name="header_settings", seed=21, width=512, height=64,
+         tiles=row_from(10, 0, 6), motion=constant(1.75, -0.75),
+         penalty=0, alpha2=1, coarse_present=True, previous_present=True,
+         coarse_noise=3, previous_noise=6, tolerance=4,
+         changes=((5, 15, 0xFFFF),)),
+
+    # New settings for every tile, written as the header of the tile before it is transferred
+    Case(name="header_pace", seed=22, width=512, height=64,
+         tiles=row_from(10, 0, 6), motion=constant(-1.5, 2.25),
+         penalty=2, alpha2=64, coarse_present=True, previous_present=True,
+         coarse_noise=3, previous_noise=6, tolerance=4,
+         changes=((1, 12, 4000), (2, 0, 1), (3, 15, 0xFFFF), (4, 1, 8), (5, 10, 20000))),
 
     # The motion lies beyond the search range of the zero seed, so It reaches -200
     Case(name="edge", seed=17, width=64, height=64,
@@ -373,7 +391,7 @@ def statistics_line(case, flows):
     mean_u = statistics.fmean(errors_u)
     mean_v = statistics.fmean(errors_v)
     return (
-        f"{case.name:10s} error u {mean_u:+7.2f} sd {statistics.pstdev(errors_u):6.2f}"
+        f"{case.name:15s} error u {mean_u:+7.2f} sd {statistics.pstdev(errors_u):6.2f}"
         f"  v {mean_v:+7.2f} sd {statistics.pstdev(errors_v):6.2f}  (Q4)"
     )
 
@@ -389,7 +407,7 @@ def motion_check(case, flows, true_u, true_v):
 
 
 def changes_check(case, out):
-    """Every change must alter the output of its tile, and none before it."""
+    """Every change must alter its own tile and no earlier one, and the tile before it if taken there."""
     if not case.changes:
         return
     _, steady, _ = build(case, changes=())
@@ -400,6 +418,13 @@ def changes_check(case, out):
     for tile, _, _ in case.changes:
         if out[tile * beats:(tile + 1) * beats] == steady[tile * beats:(tile + 1) * beats]:
             raise SystemExit(f"{case.name}: the settings change leaves tile {tile} unchanged")
+
+    # A tile that took the settings written after its own header must differ from the model
+    early = tuple((tile - 1, penalty, alpha2) for tile, penalty, alpha2 in case.changes)
+    _, shifted, _ = build(case, changes=early)
+    for tile, _, _ in early:
+        if out[tile * beats:(tile + 1) * beats] == shifted[tile * beats:(tile + 1) * beats]:
+            raise SystemExit(f"{case.name}: tile {tile} is unchanged by the settings of tile {tile + 1}")
 
 
 def far_edges_check(case, traces):

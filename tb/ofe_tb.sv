@@ -12,7 +12,7 @@ module ofe_tb;
   localparam int  OUT_DEPTH      = 8192;
   localparam int  MAX_TILES      = 64;
   localparam int  MAX_ERRORS     = 8;
-  localparam int  INFO_WORDS     = 20;
+  localparam int  INFO_WORDS     = 32;
   localparam int  REG_TIMEOUT    = 400;
   localparam int  WATCHDOG       = 300000;
   localparam int  STALL_LIMIT    = 12000;
@@ -121,6 +121,8 @@ module ofe_tb;
   longint       tile_done [MAX_TILES];
   bit           stable_check;
   int           ready_percent;
+  int           ready_period;
+  int           ready_wait    = 0;
   int           hold_at_beat;
   int           hold_cycles;
   logic [31:0]  out_rng       = 32'h6A09_E667;
@@ -217,6 +219,9 @@ module ofe_tb;
     if (hold_left > 0) begin
       hold_left     <= hold_left - 1;
       m_axis_tready <= 1'b0;
+    end else if (ready_period > 0) begin
+      m_axis_tready <= ready_wait == 0;
+      ready_wait    <= (ready_wait > 0) ? ready_wait - 1 : ready_period - 2 + next_rng % 3;
     end else if (ready_percent >= 100) begin
       m_axis_tready <= 1'b1;
     end else begin
@@ -1264,6 +1269,88 @@ module ofe_tb;
   endtask
 
   // ===============================================================
+  // Run header_settings
+  // ===============================================================
+  task automatic run_header_settings();
+    int          change_tile;
+    int          held_tile;
+    int          stalled;
+    int          tiles;
+    logic [31:0] header;
+
+    // output held until the input stops in tile N - 1
+    load_case("header_settings");
+    if (info[8] != 32'd1) begin
+      fatal("case header_settings must hold exactly one change of settings");
+    end
+    change_tile = int'(info[9]);
+    program_case();
+    ready_percent = 0;
+    expect_outputs();
+    in_abort = 1'b0;
+    in_pos   = 0;
+    fork
+      drive_input(0, in_beats);
+      begin
+        while (in_pos <= header_at[change_tile - 1]) @(posedge clk);
+
+        // The load can stall for up to a tile time while earlier tiles
+        // are worked on, so only a longer stall counts as a stop.
+        stalled = 0;
+        while (stalled < 2 * TILE_CYCLES && in_pos < header_at[change_tile]) begin
+          @(posedge clk);
+          stalled = (s_axis_tvalid && !s_axis_tready) ? stalled + 1 : 0;
+        end
+        held_tile = 0;
+        while (held_tile + 1 < case_tiles && header_at[held_tile + 1] < in_pos) begin
+          held_tile++;
+        end
+        $display("input stopped at beat %0d of tile %0d", in_pos - header_at[held_tile], held_tile);
+        if (held_tile != change_tile - 1) begin
+          fatal($sformatf("the input stops in tile %0d, not in tile %0d as the case needs", held_tile, change_tile - 1));
+        end
+        header = in_mem[header_at[held_tile]][31:0];
+        reg_expect(ADDR_HEADER, 32'hFFFF_FFFF, {11'd0, header[20:0]}, "HEADER after the header was transferred");
+
+        // written long after the header, so the held tile keeps the old values
+        reg_write(ADDR_LAMBDA, info[10]);
+        reg_write(ADDR_ALPHA2, info[11]);
+        if (in_pos >= header_at[change_tile]) begin
+          fail("the header of tile N was offered before the writes were acknowledged");
+        end
+        ready_percent = 100;
+      end
+    join
+    wait_case_done();
+    tiles = case_tiles;
+    check_idle(tiles, "header_settings");
+
+    // new settings as each header is transferred, with a slow output
+    load_case("header_pace");
+    program_case();
+    ready_period = 5;
+    expect_outputs();
+    in_abort = 1'b0;
+    in_pos   = 0;
+    fork
+      drive_input(0, in_beats);
+      for (int change = 0; change < int'(info[8]); change++) begin
+        change_tile = int'(info[9 + 3 * change]);
+        while (in_pos <= header_at[change_tile - 1]) @(posedge clk);
+        reg_write(ADDR_LAMBDA, info[10 + 3 * change]);
+        reg_write(ADDR_ALPHA2, info[11 + 3 * change]);
+        if (in_pos >= header_at[change_tile]) begin
+          fail($sformatf("the header of tile %0d was offered before its settings were acknowledged", change_tile));
+        end
+      end
+    join
+    wait_case_done();
+    ready_period = 0;
+    tiles += case_tiles;
+    check_idle(tiles, "header_settings");
+  endtask
+
+  // ===============================================================
   // Run test_mode
   // ===============================================================
   task automatic hold_test_mode(input int cycles, input string what);
@@ -1397,6 +1484,7 @@ module ofe_tb;
     out_skip      = 0;
     out_beats     = 0;
     ready_percent = 100;
+    ready_period  = 0;
     hold_at_beat  = -1;
     hold_cycles   = 0;
 
@@ -1419,18 +1507,19 @@ module ofe_tb;
     power_on_reset();
 
     case (test_name)
-      "workload":   run_workload();
-      "stall":      run_stall();
-      "gaps":       run_gaps();
-      "malformed":  run_malformed();
-      "core_reset": run_core_reset();
-      "port_reset": run_port_reset();
-      "registers":  run_registers();
-      "translate":  run_translate();
-      "test_mode":  run_test_mode();
-      "resync":     run_resync();
-      "settings":   run_settings();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":        run_workload();
+      "stall":           run_stall();
+      "gaps":            run_gaps();
+      "malformed":       run_malformed();
+      "core_reset":      run_core_reset();
+      "port_reset":      run_port_reset();
+      "registers":       run_registers();
+      "translate":       run_translate();
+      "test_mode":       run_test_mode();
+      "resync":          run_resync();
+      "settings":        run_settings();
+      "header_settings": run_header_settings();
+      default:           fail($sformatf("unknown run %s", test_name));
     endcase
 
     finish_run();
