@@ -66,8 +66,7 @@
       "+test=translate",
       "+test=test_mode",
       "+test=resync",
-      "+test=settings",
-      "+test=header_settings"
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",

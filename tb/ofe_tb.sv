@@ -1271,12 +1271,18 @@ module ofe_tb;
   // ===============================================================
   // Run header_settings
   // ===============================================================
+  // Writes made after a header has been transferred reach only the
+  // tiles behind it, however long that header waits in the engine.
   task automatic run_header_settings();
     int          change_tile;
     int          held_tile;
     int          stalled;
     int          tiles;
     logic [31:0] header;
+    logic [31:0] rdata;
+
+    reg_read(ADDR_TILES, rdata);
+    tiles = int'(rdata);
 
     // output held until the input stops in tile N - 1
     load_case("header_settings");
@@ -1316,13 +1322,13 @@ module ofe_tb;
         reg_write(ADDR_LAMBDA, info[10]);
         reg_write(ADDR_ALPHA2, info[11]);
         if (in_pos >= header_at[change_tile]) begin
-          fail("the header of tile N was offered before the writes were acknowledged");
+          fail($sformatf("the header of tile %0d was offered before the writes were acknowledged", change_tile));
         end
         ready_percent = 100;
       end
     join
     wait_case_done();
-    tiles = case_tiles;
+    tiles += case_tiles;
     check_idle(tiles, "header_settings");
 
     // new settings as each header is transferred, with a slow output
@@ -1517,8 +1523,11 @@ module ofe_tb;
       "translate":       run_translate();
       "test_mode":       run_test_mode();
       "resync":          run_resync();
-      "settings":        run_settings();
       "header_settings": run_header_settings();
+      "settings": begin
+        run_settings();
+        run_header_settings();
+      end
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
 
