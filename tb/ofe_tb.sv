@@ -1308,6 +1308,33 @@ module ofe_tb;
     reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, 32'h9, "LAMBDA after test mode with rst_n high");
     reg_expect(ADDR_ALPHA2, 32'hFFFF_FFFF, 32'h1234, "ALPHA2 after test mode with rst_n high");
 
+    // write raised in test mode
+    fork
+      pass_test_mode(80, -1, "write pending");
+      begin
+        wait_clk(4);
+        @(negedge reg_clk);
+        reg_raise(1'b1, ADDR_LAMBDA, 32'h5);
+      end
+    join
+    reg_finish(rdata);
+    reg_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, 32'h5, "write raised in test mode");
+
+    // The read goes to ALPHA2 because the last read returned LAMBDA,
+    // so a read that is not made cannot pass on the value it holds.
+    fork
+      pass_test_mode(80, -1, "read pending");
+      begin
+        wait_clk(4);
+        @(negedge reg_clk);
+        reg_raise(1'b0, ADDR_ALPHA2, 32'h0);
+      end
+    join
+    reg_finish(rdata);
+    if (rdata !== 32'h1234) begin
+      fail($sformatf("read raised in test mode returns %h, expected 1234", rdata));
+    end
+
     // A write acknowledged before test mode is cleared by a core reset
     // from the pin. It must not be made again when test mode ends with
     // the request still high.
