@@ -475,21 +475,34 @@ err_type        out   1      pulse: TUSER did not match the position
 err_last        out   1      pulse: TLAST did not match the position
 resync          out   1      a beat has been discarded since the core reset, and no
                              row-start header has been taken yet
+hdr_push        out   1      pulse: a header enters the skid buffer
+hdr_bits        out   21     bits 20:0 of that header, for HEADER
+hdr_lambda      out   4      LAMBDA at the header's transfer, held until the next header
+hdr_alpha2      out   16     ALPHA2 at the header's transfer, held until the next header
 ==============  ====  =====  ===========================================================
 
 The input port checks each beat in its edge register. From a core reset
 until a header with row_start set reaches that register, every beat is
 dropped there, so it never reaches the skid buffer or the position count.
 
+The edge register also samples LAMBDA and ALPHA2 with every beat, at its
+transfer edge. A second position count on the push side of the skid buffer
+finds the header as it enters the buffer. The port then holds that beat's
+LAMBDA and ALPHA2 as ``hdr_lambda`` and ``hdr_alpha2`` and loads HEADER with
+``hdr_push``. A tile has far more beats than the buffer holds, so the next
+header cannot enter before this one has left.
+
 The top computes ``beat_ready`` from the tile control's ``hdr_ready`` for a
 header, ``load_ready`` and the census unit's ``pix_ready`` for pixel beats,
 and ``load_ready`` alone for vector beats.
 
-The tile control latches the header and drives the front (``tile_start``
-pulse with ``row_start``, ``slot3`` = tx mod 3, ``slot4`` = tx mod 4,
-``cur_half``, ``coarse_present`` and ``prev_present``). In the same cycle it
-captures LAMBDA and ALPHA2 from the register file, so that a tile works with
-the values of the moment its header is taken. The captured lambda goes to
+The tile control latches the header when it leaves the skid buffer and
+drives the front (``tile_start`` pulse with ``row_start``, ``slot3`` = tx
+mod 3, ``slot4`` = tx mod 4, ``cur_half``, ``coarse_present`` and
+``prev_present``). In the same cycle it latches ``hdr_lambda`` and
+``hdr_alpha2`` from the input port, so that a tile works with the values of
+the moment its header was transferred, however long the header waits in the
+buffer. The captured lambda goes to
 the cost array as ``tile_lambda``, which holds until the next header, and
 the cost array latches it at ``search_start``. The tile control starts the
 search once ``census_done`` and the tile's last beat have been seen and a
