@@ -27,6 +27,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASA
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
                   -delay_buffer_derate 0 -buf_list {$(CTS_BUF_LIST)}
 
+# Clock drivers are sized to hold every clock pin within 36 ps at SS on
+# the placement estimate, 9 ps inside the 45 ps limit, for the routed
+# wires. The ECO holds the extracted wires within 44 ps.
+export OFE_CTS_CLOCK_SLEW = 36
+export OFE_ECO_CLOCK_SLEW = 44
+
 # Hold is repaired to 10 ps beyond the SDC's 8 ps uncertainty, because
 # routing moves the fast-corner hold slack by a few picoseconds.
 export HOLD_SLACK_MARGIN  = 10

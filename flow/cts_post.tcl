@@ -425,7 +425,17 @@ set ::clock_tree_built 1
 source $::env(OFE_FUNC_SDC)
 source $::env(OFE_FLOW_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
+
+# Clock transition at SS
+# The drivers are sized ahead of the balance, which then sees their
+# delays, and again after it for the delay buffers that the balance
+# adds. The target leaves room for the routed wires, which are longer
+# than the placement estimate.
+source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
+ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}
 source $::env(OFE_FLOW_DIR)/cts_balance.tcl
+ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}
+detailed_placement
 source $::env(OFE_FLOW_DIR)/port_clocks.tcl
 estimate_parasitics -placement
 ofe_report_timing clock_tree_before_repair

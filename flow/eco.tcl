@@ -71,6 +71,12 @@ if { $failed } {
 }
 ofe_eco_summary slew
 
+# Clock transition at SS
+# Clock drivers are sized on the extracted wires, 1 ps inside the limit,
+# ahead of the setup and hold repairs, which then see the final tree.
+source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
+ofe_repair_clock_slew $::env(OFE_ECO_CLOCK_SLEW) {}
+
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
   -repair_tns 100 -verbose
 ofe_eco_summary setup

@@ -63,7 +63,7 @@ FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
                   $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl port_clocks.tcl cts_hold.tcl \
-                    scan_enable.tcl checks.tcl)
+                    clock_slew_repair.tcl scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
                   $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl slew_repair.tcl)
@@ -72,7 +72,7 @@ FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/drt.sha $(FLOW_ROOT)/flow/cts.mk \
                   $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_access.tcl eco_summary.tcl \
-                    slew_repair.tcl set_rc.tcl checks.tcl)
+                    slew_repair.tcl clock_slew_repair.tcl set_rc.tcl checks.tcl)
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 

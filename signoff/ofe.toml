@@ -164,6 +164,14 @@ says    = "FAIL  scan chain 3"
 release = true
 
 [[fault]]
+name    = "clock_slew_weak_driver"
+needs   = ["build/grade/*.lib", "build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
+build   = "openroad -no_splash -threads 1 -exit -python tests/faults/weak_clock_driver.py --odb build/flow/results/6_final.odb"
+command = "openroad -no_splash -threads 2 -exit -python flow/clock_slew.py --odb build/flow/results/6_final.odb --spef build/flow/results/6_final.spef --out build/clock_slew.txt"
+says    = "clock pins over 45.0 ps at SS"
+release = true
+
+[[fault]]
 name    = "figures_no_sram_leakage"
 needs   = ["build/grade/*.lib", "build/flow/results/6_final.odb", "build/flow/results/6_final.spef"]
 build   = "python3 tests/faults/no_leakage.py --lib build/grade/fakeram_256x128.lib --lib build/grade/fakeram_256x64.lib"

@@ -31,11 +31,13 @@ check() {
 # Own checks
 # Scan shift through every chain of the final netlist, the four-state
 # reset run of the RTL, clock layers and Vt mix of the routed database,
-# and utilization, skew and insertion delay.
+# clock pin transition at SS, and utilization, skew and insertion delay.
 check scan_shift bash tests/scan/run.sh "$results/6_final.odb" "$reports/scan_chains.txt" build/scan &
 check xprop bash tests/xprop/run.sh build/xprop &
 check clock_layers openroad -no_splash -threads 2 -exit -python flow/clock_report.py \
   --odb "$results/6_final.odb" --out "$own/clock_layers.txt" &
+check clock_slew openroad -no_splash -threads 2 -exit -python flow/clock_slew.py \
+  --odb "$results/6_final.odb" --spef "$results/6_final.spef" --out "$own/clock_slew.txt" &
 check figures openroad -no_splash -threads 2 -exit -python flow/figures.py \
   --odb "$results/6_final.odb" --spef "$results/6_final.spef" --threads 2 --out "$own/figures.txt" &
 
@@ -54,7 +56,7 @@ esac
 
 echo "=== signoff: summary"
 status=0
-for name in signoff verdict scan_shift xprop clock_layers figures; do
+for name in signoff verdict scan_shift xprop clock_layers clock_slew figures; do
   if [ ! -f "$own/$name.verdict" ]; then
     echo "FAIL  $name (no verdict written)" > "$own/$name.verdict"
   fi
