@@ -211,6 +211,9 @@ C21    570c874  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minute
 C22    e4e1767  .ci/run on a clean clone         9 passed, 0 failed, 17.1 minutes                      ``r12_route.rst``
 C23    bf5f6bd  .ci/run on a clean clone         9 passed, 0 failed, 18.9 minutes                      ``r13_route.rst``
 C24    bd0b739  .ci/run on a clean clone         9 passed, 0 failed, 21.2 minutes                      ``r13_route.rst``
+C25    c846a88  .ci/run on a clean clone         9 passed, 0 failed, 15.0 minutes                      ``r13_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
+F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``
+                mutants                          branches 99.6%, bench_tile_cycles 1766.5
 =====  =======  ===============================  ====================================================  ========================

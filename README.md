@@ -39,9 +39,13 @@ electrical`. What remains open is data transition
 and the layout figures pass. Every figure below names its run, whose
 commit and record are in `runs/README.rst`.
 
-The RTL is frozen at commit db48349 (its `rtl/` tree), which every stage
-of R1 to R13 builds. From there on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit db48349 (its `rtl/` tree), which R1 to R13
+build. Commit f69cb16 changes the input port, the register port and the
+top for two faults that the bench now shows on db48349 (the tile
+settings and HEADER are taken at the header's transfer, and no register
+access is made during a port reset), and R14 builds it. An RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 The following table gives the targets against the measured figures.
 
@@ -125,8 +129,9 @@ of the grade folder.
 changed (each stage is stamped by the hash of its inputs), then runs
 `tests/signoff.sh`: `signoff run signoff/ofe.toml` and, beside it, the
 scan shift simulation of the final netlist (`tests/scan`), the four-state
-run (`tests/xprop`), the clock-layer and Vt report (`flow/clock_report.py`)
-and the layout figures (`flow/figures.py`). It takes hours and runs
+run (`tests/xprop`), the clock-layer and Vt report (`flow/clock_report.py`),
+the clock pin transition at SS (`flow/clock_slew.py`) and the layout
+figures (`flow/figures.py`). It takes hours and runs
 outside CI. `SIGNOFF_THREADS` sets the command's cores and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Detailed routing
 peaked at 47.8 GB in run R2, above the machine's 47 GB, so `make route`
