@@ -15,6 +15,15 @@ built from an empty build folder on commit 80cbcd5, and whose stages the
 run table lists. Commit bd0b739 carries its views. It is not signed off
 (section Estimates and open items).
 
+R13 was built from the RTL of db48349, which breaks the interface
+specification in two places. Its input port gives a tile the LAMBDA and
+ALPHA2 that stand when the header leaves the input buffer, and loads
+HEADER then, not at the header's transfer (section Register port). Its
+register port can make accesses with the idle bus for 10 to 15 ``clk``
+cycles after a port reset falls during an access (section Concurrent
+events). Commit f69cb16 mends both, and no routed block of that RTL
+exists yet.
+
 ``make views`` writes the hand-off views of the routed block to
 ``build/views``. The LEF abstract and the three Liberty models are also
 committed in ``views/``, written from R13. The sign-off run on
@@ -514,12 +523,16 @@ bd0b739 with R13's views and pending list, ended ``SIGNOFF OPEN`` with
 28 checks passed (R13, sign-off on bd0b739). Routing is clean, DRC and
 LVS pass, and setup and hold are met in both modes at SS, TT and FF
 (setup +10.7 ps at SS, hold +8.1 ps at FF). Every clock pin is within
-45 ps (worst 38.9 ps at TT). The following misses stay open and go with
-R13's GDS into a chip built from it:
+45 ps at TT (worst 38.9 ps), the only corner at which the command checks
+the clock limit. At SS no routed figure exists. R13's tree stage had 118
+clock pins over 45 ps at SS on placement parasitics (worst 76.3 ps). The
+following misses stay open and go with R13's GDS into a chip built from
+it:
 
 * data transition, with 2 pins over 75 ps at SS and none at TT and FF,
   both in the warp unit (81.1 ps at ``u_refine/u_warp/hold87357/A`` and
   79.2 ps at ``u_refine/u_warp/wire96563/Y``),
+* clock transition at SS, not measured on the routed block,
 * clock layers, with 2,697 pieces of trunk wire below M5 outside pin
   access on 1,052 trunk nets (1,192 um of trunk wire on M2 to M4, 442 um
   of it pin access, against 16,633 um on M5 to M7).

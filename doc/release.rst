@@ -19,6 +19,13 @@ still open (section Open items). Release 1.0 has therefore not been made.
 Every figure below names R13, so that a later run can replace it row by
 row.
 
+R13 is built from the RTL of db48349, whose input port gives a tile the
+LAMBDA and ALPHA2 that stand when its header leaves the input buffer,
+not at the header's transfer, and whose register port can make accesses
+with the idle bus after a port reset that falls during an access. Both
+break the interface specification. Commit f69cb16 mends them, and its
+layout has not been completed, so R13 must not be released.
+
 Commits
 =======
 
@@ -66,7 +73,7 @@ size, equiv, rtl, structure, crossings                    pass          equivale
 placement, macros, grid, routing, power, ir               pass          power and IR drop are estimates
 drc, lvs                                                  pass          DRC on 138 of 690 windows
 corners, parasitics, slack, sdc, constrained, exceptions  pass
-clocks                                                    pass          no clock pin over 45 ps, port skew met
+clocks                                                    pass          no clock pin over 45 ps at TT, port skew met
 rebuilt, goals, record                                    pass          committed views equal the rebuilt ones
 electrical                                                open          data transition, on the pending list
 lock, frozen, antenna, levels, faults                     n/a           see below
@@ -92,7 +99,7 @@ setup at SS, aged, with OCV   met at 909 ps           +10.7 ps, mode func
 hold at SS and FF             met                     +21.9 ps at SS, +8.1 ps at FF
 tile period                   2,048 cycles or fewer   1,766.5 cycles
 data transition               75 ps on data nets      2 pins over at SS, none at TT and FF
-clock transition              45 ps on clock nets     none over, worst 38.9 ps at TT
+clock transition              45 ps on clock nets     none over at TT (38.9 ps), SS not measured
 clock trunks on M5 to M7      every trunk net         2,697 pieces below M5 (fails)
 SLVT share                    32% at most             9.09%
 static IR drop (estimate)     2% a rail               1.17% ``VDD``, 1.48% ``VSS``
@@ -107,21 +114,24 @@ Open items
 Each miss of R13 stands in ``signoff/pending`` with its figure. The
 following table gives them with their reasons.
 
-==========================  ======================================  ==========================================================
-Pending row                 Figure (R13)                            Reason
-==========================  ======================================  ==========================================================
-``ofe:electrical:slew/*``   data transition, 2 pins over 75 ps at   Both pins are in the warp unit:
-                            SS, none at TT and FF, worst 81.1 ps    ``u_refine/u_warp/hold87357/A`` (81.1 ps) and
-                                                                    ``u_refine/u_warp/wire96563/Y`` (79.2 ps). The ECO had
-                                                                    repaired them on the extracted wires, and its reroute of
-                                                                    72 nets brought them back over. Three rebuilds (R11, R12
-                                                                    and R13) attacked this item at different causes.
-``clock_layers``            2,697 trunk wire pieces below M5        The router drops from M5 at the first M4 track of each
-                            outside pin access on 1,052 trunk       pin's routing cell, with or without other nets (runs L1
-                            nets                                    and L2). A trunk pass of its own with M2 to M4 kept out
-                                                                    cut the pieces by 62% on a window (L6 and L7) and has not
-                                                                    run on the whole block.
-==========================  ======================================  ==========================================================
+================================  ======================================  ==========================================================
+Pending row                       Figure (R13)                            Reason
+================================  ======================================  ==========================================================
+``ofe:electrical:slew/func/SS``  data transition, 2 pins over 75 ps at   Both pins are in the warp unit:
+                                  SS, none at TT and FF, worst 81.1 ps    ``u_refine/u_warp/hold87357/A`` (81.1 ps) and
+                                                                          ``u_refine/u_warp/wire96563/Y`` (79.2 ps). The ECO had
+                                                                          repaired them on the extracted wires, and its reroute of
+                                                                          72 nets brought them back over. Three rebuilds (R11, R12
+                                                                          and R13) attacked this item at different causes.
+``clock_layers``                  2,697 trunk wire pieces below M5        The router drops from M5 at the first M4 track of each
+                                  outside pin access on 1,052 trunk       pin's routing cell, with or without other nets (runs L1
+                                  nets                                    and L2). A trunk pass of its own with M2 to M4 kept out
+                                                                          cut the pieces by 62% on a window (L6 and L7) and has not
+                                                                          run on the whole block.
+``clock_slew``                    clock transition at SS, not measured    The installed OpenSTA does not apply the SDC's
+                                  on the routed block (tree stage: 118    clock-path limit, and the command checks the clock limit
+                                  pins over 45 ps, worst 76.3 ps)         at TT only. ``flow/clock_slew.py`` measures it at SS.
+================================  ======================================  ==========================================================
 
 The clock tree also misses the block plan's 30 ps of skew and about
 300 ps of insertion (71.5 ps and 431.7 ps at SS in R13), which is no

@@ -114,6 +114,13 @@ R13  80cbcd5  ECO extracted        +10.4     0          +1.4  n/a       n/a     
 R13  80cbcd5  ECO route 3          +10.7     0          +1.4  n/a       0         2 slew pins          ``r13_route.rst``
 R13  80cbcd5  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   45.2% of free core   ``r13_route.rst``
 R13  bd0b739  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   SIGNOFF OPEN         ``r13_route.rst``
+S4   0cfc231  synthesis            n/a       n/a        n/a   n/a       n/a       120,410 cells        ``r14_route.rst``
+R14  0cfc231  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r14_route.rst``
+R14a 0cfc231  clock tree trial     n/a       n/a        n/a   n/a       n/a       stopped, 102.9 ps    ``r14_route.rst``
+R14b 0cfc231  clock tree trial     n/a       n/a        n/a   n/a       n/a       stopped, 123.6 ps    ``r14_route.rst``
+R14  0cfc231  clock tree           0.0       0.0        0.0   n/a       n/a       10,146 hold buffers  ``r14_route.rst``
+R14  0cfc231  global route         +5.0      0          +10.0 0         n/a       1,233,873 um wire    ``r14_route.rst``
+R14  0cfc231  detailed route 7     n/a       n/a        n/a   n/a       0         985,538 um wire      ``r14_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -173,6 +180,15 @@ trial rows of R13 ran on R12's placed database in a build folder of
 their own, and R13 reproduced the second trial's figures at both
 stages (``r13_route.rst``).
 
+Run R14 built every stage in the build folder of the main checkout,
+emptied first, with the stage inputs of 0cfc231: the RTL of f69cb16 and
+the tree and ECO stages of 0cfc231. Synthesis, floorplan and placement
+ran before 0cfc231 was committed, on the same files. R14a and R14b are
+the tree stage with nets split where the largest driver could not hold
+them, on scripts that were not committed, stopped during their
+transition passes. Their commit column names the tree of their other
+stages (``r14_route.rst``).
+
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
 and R8 (``r10_signoff.rst``).
@@ -212,6 +228,7 @@ C22    e4e1767  .ci/run on a clean clone         9 passed, 0 failed, 17.1 minute
 C23    bf5f6bd  .ci/run on a clean clone         9 passed, 0 failed, 18.9 minutes                      ``r13_route.rst``
 C24    bd0b739  .ci/run on a clean clone         9 passed, 0 failed, 21.2 minutes                      ``r13_route.rst``
 C25    c846a88  .ci/run on a clean clone         9 passed, 0 failed, 15.0 minutes                      ``r13_route.rst``
+C26    0cfc231  .ci/run on a clean clone         9 passed, 0 failed, 37.0 minutes beside R14           ``r14_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``

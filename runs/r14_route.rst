@@ -61,13 +61,18 @@ Clock transition at SS
 
 The tree stage reads every pin of the clock nets with placement
 parasitics at SS, and a net with a pin over 36 ps gets the next drive
-strength of its driver. Two trials of the same stage that also split
-the nets which the largest driver could not hold were stopped. Cutting
-a buffer-driven net in halves and placing both buffers at their halves
-moved load onto the net above, and the worst clock net rose from 73.7 ps
-to 98.6, 102.9 and 123.6 ps over the following rounds. A buffer after a
-clock gate would add a stage to that gate's registers alone. R14 sizes
-only.
+strength of its driver, in up to 8 rounds before the delay-chain balance
+and again after it. A first tree stage that sized only after the balance
+gave the same rounds and was stopped in its timing repair to try
+splitting the nets that the largest driver could not hold, on scripts
+that were not committed. Trial R14a cut such a buffer-driven net in
+halves, each buffer at the centre of its half, and put a buffer after
+such a clock gate. Trial R14b cut only buffer-driven nets. Both were
+stopped, because each cut moved load onto the net above and the worst
+clock net rose over the rounds instead of falling (R14a: 73.7, 98.6 and
+102.9 ps in rounds 6 to 8; R14b: 102.9, 101.4, 100.6 and 123.6 ps in
+the second pass). A buffer after a clock gate also adds a stage to that
+gate's registers alone. R14 sizes only.
 
 The following lines are the tree stage's own, first pass ahead of the
 balance::
@@ -85,3 +90,77 @@ below the raise step (``clknet_5_4_0``, ``5_27_0`` and ``5_13_0`` of
 that one ICGx5 drives over a long net (``u_cost_array/current_clk[2]``,
 ``[3]`` and ``[0]``, ``u_cost_array/window_clk``, ``u_refine/line_clk``
 and ``u_refine/lane_clk``, 60.8 to 45.7 ps).
+
+Layout
+======
+
+The tree stage inserted 10,139 hold buffers and 7 more in its second
+hold pass (R13: 8,758), and both passes ended with setup and hold met on
+placement parasitics. Setup read -88.2 ps before the repair (R13:
+-68.2 ps).
+
+The global route ended with no overflow on 1,233,873 um of wire (R13:
+1,210,143 um), +5.0 ps of setup and +10.0 ps of hold, and three pins
+over 75 ps, all clock buffer inputs::
+
+    u_refine/g_fetch_cur[1].u_gate/clkbuf_raise_6986013/A   75.00  154.59  -79.59 (VIOLATED)
+    clkbuf_0_u_refine/g_fetch_cur[2].row_clk/A               75.00   95.88  -20.88 (VIOLATED)
+    u_refine/u_data_cur_gate/clkbuf_raise_6886012/A           75.00   86.34  -11.34 (VIOLATED)
+
+The first and third are loads of ``u_refine/delaynet_39_clk``, which a
+BUFx24 delay buffer at (79.1, 163.1) um drives to three raise buffers at
+(119.2, 191.7), (53.9, 193.3) and (98.3, 132.3) um. The tree stage read
+it at 44.4 ps on placement parasitics.
+
+Detailed routing took 2 h 45 min at 12 threads, with a peak of
+47.8 GB, and ended clean on 985,538 um of wire (R13: 966,371 um, 1 h
+15 min). The violations after each pass follow.
+
+=====  =======  =======  =======  ====  ====  ====  ====
+Run    0        1        2        3     4     5     6
+=====  =======  =======  =======  ====  ====  ====  ====
+R13    33,660   3,644    2,025    32    4     4     0
+R14    21,178   2,935    1,668    69    8     7     7
+=====  =======  =======  =======  ====  ====  ====  ====
+
+A seventh pass of R14 ended with 0 violations.
+
+Clock pins at SS on the routed block
+====================================
+
+``flow/clock_slew.py`` ran on the detailed-routed database with the
+ECO stage's extraction (``5_2_eco_before.spef``), before the ECO's
+repair, at 2 threads, outside ``tests/signoff.sh``. It read 31,483
+pins on 3,357 clock nets::
+
+    clock pins               31483
+    pins over 45.0 ps            34
+    worst transition          92.6 ps  u_refine/g_fetch_cur\[1\].u_gate/clkbuf_raise_6986013/A
+    FAIL  34 clock pins over 45.0 ps at SS, worst 92.6 ps
+
+The following table gives the nets of those pins.
+
+=========================================================  ====  ==========
+Net                                                        Pins  Worst (ps)
+=========================================================  ====  ==========
+``u_refine/delaynet_39_clk``                               2     92.6
+``u_refine/g_fetch_cur[2].row_clk``                        1     62.4
+``u_cost_array/current_clk[2]``                            5     46.3
+``clknet_1_0__leaf_u_ctrl/gen_back_row[0].row_clk``        3     45.6
+``clknet_5_4_0_clk_root_regs``                             14    45.2
+``clknet_5_13_0_clk_root_regs``                            9     45.1
+=========================================================  ====  ==========
+
+No routed SS figure of R13 exists to compare with. Its tree stage had
+118 clock pins over 45 ps at SS on placement parasitics, against 9
+nets over 45 ps in R14's.
+
+Not done
+========
+
+The ECO, which sizes the clock drivers again to 44 ps on the extracted
+wires, the final stage, the views and the sign-off run of R14 have not
+completed, so R14 has no sign-off figure. The SS clock check's planted
+fault (``clock_slew_weak_driver``) has not been run, since it needs a
+final database. The check itself was seen to fail on the synthesized
+netlist without a tree and on the routed block above.
