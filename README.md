@@ -131,7 +131,8 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it. CI runs C18 to C24 took 16.7 to 22.7 minutes.
+and calls it. CI runs C18 to C25 took 15.0 to 22.7 minutes, and C26, beside a layout
+run, 37.0 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
