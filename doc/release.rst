@@ -143,7 +143,7 @@ hours. ``SIGNOFF_THREADS`` sets the command's cores, and
 ``SIGNOFF_ARGS`` passes options to it, for example ``--record`` to renew
 ``runs/signoff.csv`` or ``--release``.
 
-Detailed routing peaked at 47.7 GB in R13 and at 47.8 GB in R2, so
+Detailed routing peaked at 47.8 GB in R14 and in R2, so
 ``make route`` stops unless memory and swap together reach 64 GB. On a
 machine with 47 GB of memory, a swap file of at least 17 GB must be
 enabled before the run. R12 held up to 19 GB in swap.
@@ -200,7 +200,7 @@ differs from a sign-off run in the following ways:
 * an item that fails is a failure even where ``signoff/pending`` lists
   it, so the verdict must be ``SIGNOFF PASS`` with no pending row of the
   command left,
-* the seven faults of the project's own checks in ``signoff/ofe.toml`` are
+* the eight faults of the project's own checks in ``signoff/ofe.toml`` are
   planted, each in a copy of the project and its build, and each must
   make its check fail with its stated message where the check passes
   without it, a crash being no catch,
