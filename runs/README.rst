@@ -121,6 +121,8 @@ R14b 0cfc231  clock tree trial     n/a       n/a        n/a   n/a       n/a     
 R14  0cfc231  clock tree           0.0       0.0        0.0   n/a       n/a       10,146 hold buffers  ``r14_route.rst``
 R14  0cfc231  global route         +5.0      0          +10.0 0         n/a       1,233,873 um wire    ``r14_route.rst``
 R14  0cfc231  detailed route 7     n/a       n/a        n/a   n/a       0         985,538 um wire      ``r14_route.rst``
+R14  0cfc231  ECO extracted        -3.6      -4.3       +0.6  n/a       n/a       72 slew pins         ``r14_route.rst``
+R14  0cfc231  ECO repair           +0.4      0          +0.6  n/a       n/a       1 slew pin           ``r14_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

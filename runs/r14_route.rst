@@ -155,12 +155,33 @@ No routed SS figure of R13 exists to compare with. Its tree stage had
 118 clock pins over 45 ps at SS on placement parasitics, against 9
 nets over 45 ps in R14's.
 
+ECO
+===
+
+The ECO stage's extraction of the routed block read -3.6 ps of setup at
+SS (TNS -4.3 ps), +20.3 ps of hold at SS and +0.6 ps at FF, and 72 pins
+over 75 ps (R13: +10.4 ps, +1.4 ps at FF, 63 pins). Its clock pass
+resized one driver and ended with 5 nets over 44 ps at their largest
+drivers, the worst still ``u_refine/delaynet_39_clk`` at 92.6 ps::
+
+    Clock slew round 1: 6 nets over 44.0 ps, worst 92.6 ps, 1 drivers resized
+    Clock slew round 2: 5 nets over 44.0 ps, worst 92.6 ps, 0 drivers resized
+    ECO repaired: setup WNS 0.4 ps (SS), TNS 0.0 ps, hold WNS 20.3 ps (SS) 0.6 ps (FF), 0 setup and 0 hold endpoints, 1 slew and 0 capacitance violations
+    ECO cells added or resized: 54, held in place: 152437
+
+The ECO session reads 55.1 ps on ``clknet_5_4_0_clk_root_regs`` where
+``flow/clock_slew.py`` read 45.2 ps on the same database and SPEF. The
+ECO session holds both corners and estimates the nets that it changes,
+and the difference was not traced. Its global-route estimate after
+legalization read -12.9 ps of setup, and 89 nets were handed to the
+reroute.
+
 Not done
 ========
 
-The ECO, which sizes the clock drivers again to 44 ps on the extracted
-wires, the final stage, the views and the sign-off run of R14 have not
-completed, so R14 has no sign-off figure. The SS clock check's planted
+The ECO's reroute of 89 nets and its extraction, the final stage, the
+views and the sign-off run of R14 have not completed, so R14 has no
+sign-off figure. The SS clock check's planted
 fault (``clock_slew_weak_driver``) has not been run, since it needs a
 final database. The check itself was seen to fail on the synthesized
 netlist without a tree and on the routed block above.

@@ -30,8 +30,10 @@ fault on the old RTL and passes on the new one (run F6).
 Run R14 (`runs/r14_route.rst`) rebuilds the block from synthesis on that
 RTL, with the clock drivers now sized at SS in the tree and ECO stages,
 in an empty build folder. Its stages up to detailed routing are
-complete (0 violations), its ECO, final stage, views and sign-off are
-not, so no figure of this table is R14's unless its row says so.
+complete (0 violations), and its ECO repaired the extracted block to
++0.4 ps of setup at SS and +0.6 ps of hold at FF. The ECO's reroute,
+the final stage, the views and the sign-off have not completed, so no
+figure of this table is R14's unless its row says so.
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
 sign-off command checks the 45 ps clock limit at TT only.
 `flow/clock_slew.py` measures every clock pin at SS, and that item
@@ -144,7 +146,10 @@ check passes on the routed block, which it does not yet. The layout
 figures fault removes the SRAM leakage from the graded Liberty. On
 R12's routed block the script stopped at the slow corner with exit code
 2 and wrote no report, in a run outside the sign-off command on a copy
-of the grade folder.
+of the grade folder. The clock-slew fault swaps the clock leaf buffer
+with the most registers for a BUFx2. It has not been run, and like the
+clock-layer fault it can be judged only on a routed block where its
+check passes.
 
 `make signoff` rebuilds the block to GDS wherever a stage's inputs
 changed (each stage is stamped by the hash of its inputs), then runs
