@@ -45,8 +45,8 @@ GDS, run again on bd0b739 with R13's views, ended with `SIGNOFF OPEN ofe
 (not signed off): 28 passed; open: electrical`, with routing, DRC and
 LVS clean, setup and hold met in both modes at SS, TT and FF, and every
 clock pin within 45 ps at TT. What remains open is data transition (2
-pins at SS, worst 81.1 ps), the clock transition at SS, which no run
-has measured on a routed block, and the project's own clock-layer check
+pins at SS, worst 81.1 ps), the clock transition at SS, which was not
+measured on R13's routed block, and the project's own clock-layer check
 (2,697 pieces). The scan shift simulation, the four-state reset run and
 the layout figures pass. Every figure below names its run, whose commit
 and record are in `runs/README.rst`.
