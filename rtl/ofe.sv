@@ -181,6 +181,7 @@ module ofe #(
     .rst             (core_rst),
     .scan_en         (scan_en),
     .hdr_take        (hdr_take),
+    .hdr_held        (hdr_push | (beat_valid & (beat_kind == KIND_HEADER))),
     .hdr_data        (beat_data),
     .hdr_ready       (hdr_ready),
     .lambda          (hdr_lambda),

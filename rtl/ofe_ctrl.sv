@@ -7,6 +7,7 @@ module ofe_ctrl (
   input  logic          rst,
   input  logic          scan_en,
   input  logic          hdr_take,
+  input  logic          hdr_held,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]  hdr_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -200,7 +201,9 @@ module ofe_ctrl (
       back_alpha2 <= search_alpha2;
     end
 
-  assign front_busy = (front_state != FRONT_IDLE) | search_running;
+  // Front busy runs from the header transfer until the vectors move to the
+  // back bank, so that STATUS never reads idle across a hand-off.
+  assign front_busy = hdr_held | (front_state != FRONT_IDLE) | search_running | searched;
   assign back_busy = back_running;
 
   // ---------------------------------------------------------------
