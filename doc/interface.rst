@@ -192,9 +192,13 @@ Address  Name       Access  Reset           Fields
 
 Bits not listed read 0 and ignore writes.
 
-Front busy is set while the front holds a tile (load, census or search),
-back busy from the start of pass 1 to the end of sweep 4, and output busy
-while the packer reads a tile from flow memory B. Up to four beats of the
+Front busy is set from the cycle after a header's transfer until the
+tile's vectors are copied into the back bank, which covers the load, the
+census, the search and any wait for the back. Back busy is set from the
+start of pass 1 to the end of sweep 4, and output busy while the packer
+reads a tile from flow memory B. Each hand-off sets the next bit in the
+cycle that the previous one clears, so a tile in the engine always holds
+at least one of them until its output starts. Up to four beats of the
 tile can still wait at ``m_axis`` after output busy falls. The engine is
 idle when the three bits are 0 and ``m_axis_tvalid`` is low.
 

@@ -589,6 +589,15 @@ Each SRAM then gets a copy of the nearest leaf buffer of the ungated
 tree, beside that buffer and driven from its input, and clock wires over
 70 um get repeaters.
 
+Every clock pin is held to 36 ps at SS on the placement estimate in the
+tree stage, and to 44 ps on the extracted wires in the ECO, which leaves
+room below the 45 ps limit for the routed wires. A net over the target
+gets the next drive strength of its driver. A net that is still over at
+its largest driver is limited by its wire, so its loads are cut in two
+along their longer side, and the far half gets a copy of the driver
+beside the original, which adds one input pin to the net above and no
+wire.
+
 The port budgets count from the mean clock arrival at the registers, so
 a register on a port path must be clocked within 30 ps of that mean.
 Once the tree is built and the SDC read, each such flop that is more than
