@@ -19,6 +19,15 @@ module ofe_tb;
   localparam real REG_PERIOD_NS  = 5.0;
   localparam int  TILE_BEATS_OUT = 512;
   localparam int  TILE_CYCLES    = 2048;
+  localparam int  SWEEP_CYCLES   = 8192;
+  localparam int  SWEEP_EDGES    = 2048;
+  localparam int  SWEEP_LEAD     = 64;
+  localparam int  SWEEP_SHIFTS   = 6;
+  localparam int  SWEEP_TILES    = 16;
+  localparam int  SWEEP_READS    = 256;
+  localparam int  READ_EDGES     = 11;
+  localparam int  READ_CYCLES    = 2;
+  localparam int  SWEEP_OUTSIDE  = 16;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_LAMBDA = 12'h004;
@@ -131,6 +140,22 @@ module ofe_tb;
 
   // register port monitor
   int           ack_rises = 0;
+
+  // busy sweep
+  bit           sweep_on         = 1'b0;
+  longint       sweep_anchor     = 0;
+  int           sweep_edge       = 0;
+  int           sweep_grid       [SWEEP_EDGES];
+  bit           sweep_valid      [SWEEP_CYCLES];
+  int           sweep_seen       [SWEEP_CYCLES];
+  int           sweep_plan       [$];
+  int           sweep_reads      = 0;
+  longint       sweep_read_at    [SWEEP_READS];
+  logic [31:0]  sweep_read_value [SWEEP_READS];
+  longint       sweep_header     = 0;
+  longint       sweep_request    = 0;
+  logic         sweep_req_before = 1'b0;
+  realtime      clk_rise_at      = 0.0;
 
   // ===============================================================
   // Helpers
@@ -288,6 +313,31 @@ module ofe_tb;
     end else if (rdata_watch && reg_rdata !== rdata_held) begin
       fail($sformatf("reg_rdata changed from %h to %h before the next acknowledge", rdata_held, reg_rdata));
       rdata_watch <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // Busy sweep monitor
+  // ===============================================================
+  // The grid holds the cycle of each reg_clk edge after the anchor.
+  always @(posedge clk) begin
+    clk_rise_at = $realtime;
+    if (sweep_on && cycle - sweep_anchor < SWEEP_CYCLES) begin
+      sweep_valid[cycle - sweep_anchor] <= m_axis_tvalid;
+    end
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser == 3'd0) begin
+      sweep_header <= cycle;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    sweep_req_before <= reg_req;
+    if (reg_req && !sweep_req_before) begin
+      sweep_request <= cycle;
+    end
+    if (sweep_on && sweep_edge < SWEEP_EDGES) begin
+      sweep_grid[sweep_edge] <= int'(cycle - sweep_anchor);
+      sweep_edge             <= sweep_edge + 1;
     end
   end
 
@@ -1078,6 +1128,251 @@ module ofe_tb;
   endtask
 
   // ===============================================================
+  // Run busy
+  // ===============================================================
+  // One row-start tile is played again and again from an idle engine.
+  // Every tile starts at the same phase of reg_clk against clk, so a
+  // read raised at the same reg_clk edge lands in the same cycle of the
+  // tile, and a header shift moves it by as many cycles. The first
+  // tile reads STATUS back to back. Later tiles read between reads
+  // whose busy bits differ, until every change of the bits lies
+  // between adjacent cycles, and read the first and last cycles of
+  // the tile.
+  function automatic realtime reg_clk_phase();
+    return $realtime - clk_rise_at;
+  endfunction
+
+  // The request passes two synchronizer stages after reg_clk registers
+  // it, so the core makes the read READ_CYCLES cycles later.
+  task automatic busy_read();
+    logic [31:0] rdata;
+    reg_raise(1'b0, ADDR_STATUS, 32'h0);
+    reg_finish(rdata);
+    if (sweep_reads >= SWEEP_READS) begin
+      fatal($sformatf("more than %0d STATUS reads in one tile", SWEEP_READS));
+    end
+    sweep_read_at[sweep_reads]    = sweep_request + READ_CYCLES;
+    sweep_read_value[sweep_reads] = rdata;
+    sweep_reads++;
+    @(negedge reg_clk);
+  endtask
+
+  function automatic int busy_gaps(input int span);
+    int gaps;
+    int last;
+    gaps = 0;
+    last = 0;
+    for (int i = 1; i <= span + 1; i++) begin
+      if (sweep_seen[i] >= 0) begin
+        if (sweep_seen[i] != sweep_seen[last] && i - last > 1) begin
+          gaps++;
+        end
+        last = i;
+      end
+    end
+    return gaps;
+  endfunction
+
+  // Picks the header shift that puts reads into the most gaps, each as
+  // near to its target as the reg_clk edges allow. A gap is halved,
+  // except at either end of the tile, where the read goes next to the
+  // end.
+  task automatic busy_plan(input int span, input int header_lead, input int edges, output int shift);
+    int hits;
+    int miss;
+    int best_hits;
+    int best_miss;
+    int last;
+    int next;
+    int target;
+    int pick;
+    int pick_at;
+    int at;
+    int trial [$];
+    best_hits = -1;
+    best_miss = 0;
+    shift     = 0;
+    for (int d = 0; d < SWEEP_SHIFTS; d++) begin
+      hits = 0;
+      miss = 0;
+      last = 0;
+      next = 0;
+      trial.delete();
+      for (int i = 1; i <= span + 1; i++) begin
+        if (sweep_seen[i] < 0) begin
+          continue;
+        end
+        if (sweep_seen[i] != sweep_seen[last] && i - last > 1) begin
+          if (sweep_seen[last] == SWEEP_OUTSIDE) begin
+            target = last + 1;
+          end else if (sweep_seen[i] == SWEEP_OUTSIDE) begin
+            target = i - 1;
+          end else begin
+            target = (last + i) / 2;
+          end
+          pick    = -1;
+          pick_at = 0;
+          for (int m = next; m < edges; m++) begin
+            at = sweep_grid[m] + READ_CYCLES - header_lead - d;
+            if (at >= i) begin
+              break;
+            end
+            if (at > last && (pick < 0 || (at - target) ** 2 < (pick_at - target) ** 2)) begin
+              pick    = m;
+              pick_at = at;
+            end
+          end
+          if (pick >= 0) begin
+            hits++;
+            miss += (pick_at - target) ** 2;
+            trial.push_back(pick);
+            next = pick + READ_EDGES;
+          end
+        end
+        last = i;
+      end
+      if (hits > best_hits || (hits == best_hits && miss < best_miss)) begin
+        best_hits  = hits;
+        best_miss  = miss;
+        shift      = d;
+        sweep_plan = trial;
+      end
+    end
+  endtask
+
+  task automatic run_busy();
+    realtime     phase;
+    bit          found;
+    int          header_lead;
+    int          span;
+    int          shift;
+    int          edges;
+    int          tiles;
+    int          gaps;
+    int          total;
+    int          offset;
+    int          code;
+    int          last;
+    string       note;
+
+    load_case("edge");
+    if (case_tiles != 1 || in_mem[0][18] !== 1'b1) begin
+      fatal("case edge must be a single row-start tile");
+    end
+    program_case();
+    phase       = 0.0;
+    header_lead = 0;
+    span        = 0;
+    edges       = 0;
+    tiles       = 0;
+    total       = 0;
+    gaps        = 0;
+
+    do begin
+      shift = 0;
+      if (tiles > 0) begin
+        busy_plan(span, header_lead, edges, shift);
+      end
+
+      // anchor at the phase of the first tile
+      found = 1'b0;
+      for (int i = 0; i < 1000 && !found; i++) begin
+        @(negedge reg_clk);
+        found = tiles == 0 || (reg_clk_phase() - phase) ** 2 < 1.0e-7;
+      end
+      if (!found) begin
+        fatal("no reg_clk edge at the phase of the first tile within 1000 cycles");
+      end
+      phase        = reg_clk_phase();
+      sweep_anchor = cycle;
+      sweep_edge   = 0;
+      sweep_header = 0;
+      sweep_on     = 1'b1;
+
+      // reads against the tile
+      sweep_reads = 0;
+      expect_outputs();
+      in_abort = 1'b0;
+      fork
+        begin
+          wait_clk(SWEEP_LEAD + shift);
+          drive_input(0, in_beats);
+        end
+        if (tiles == 0) begin
+          while (out_total - out_first < out_beats) begin
+            busy_read();
+          end
+        end else begin
+          foreach (sweep_plan[i]) begin
+            while (sweep_edge < sweep_plan[i]) @(negedge reg_clk);
+            busy_read();
+          end
+        end
+      join
+      wait_case_done();
+      sweep_on = 1'b0;
+      edges    = sweep_edge;
+
+      // Reads are merged over tiles, so every tile must keep the timing
+      // of the first.
+      if (sweep_header <= sweep_anchor) begin
+        fatal($sformatf("no header transfer seen in tile %0d", tiles));
+      end
+      if (tiles == 0) begin
+        header_lead = int'(sweep_header - sweep_anchor);
+        span        = int'(tile_done[0] - sweep_header);
+        if (span + 2 > SWEEP_CYCLES) begin
+          fatal($sformatf("tile takes %0d cycles, more than the sweep holds", span));
+        end
+        foreach (sweep_seen[i]) sweep_seen[i] = -1;
+        sweep_seen[0]        = SWEEP_OUTSIDE;
+        sweep_seen[span + 1] = SWEEP_OUTSIDE;
+      end else if (tile_done[0] - sweep_header != span) begin
+        fatal($sformatf("tile %0d takes %0d cycles from header to last beat, tile 0 took %0d",
+                        tiles, tile_done[0] - sweep_header, span));
+      end
+
+      // judge and merge
+      for (int i = 0; i < sweep_reads; i++) begin
+        offset = int'(sweep_read_at[i] - sweep_header);
+        if (offset >= 1 && offset <= span) begin
+          code = {sweep_read_value[i][10:8], sweep_read_value[i][10:8] == 3'b000 && sweep_valid[sweep_read_at[i] - sweep_anchor]};
+          if (code == 0) begin
+            fail($sformatf("tile %0d: STATUS read in cycle %0d, %0d cycles after the header transfer, returns %h (busy bits 000) with the tile in the engine and m_axis_tvalid low",
+                           tiles, sweep_read_at[i], offset, sweep_read_value[i]));
+          end
+          if (sweep_seen[offset] >= 0 && sweep_seen[offset] != code) begin
+            fail($sformatf("reads %0d cycles after the header transfer differ between tiles", offset));
+          end
+          sweep_seen[offset] = code;
+        end
+      end
+      total += sweep_reads;
+      tiles++;
+      gaps = busy_gaps(span);
+      $display("busy sweep tile %0d: header shift %0d, %0d reads, %0d changes of the busy bits still open", tiles - 1, shift, sweep_reads, gaps);
+    end while (gaps > 0 && tiles < SWEEP_TILES);
+
+    if (gaps > 0) begin
+      fail($sformatf("%0d changes of the busy bits not pinned to one cycle after %0d tiles", gaps, tiles));
+    end
+
+    // changes as seen from the header transfer
+    $display("busy sweep: %0d reads over %0d tiles, last output beat %0d cycles after the header transfer", total, tiles, span);
+    last = 0;
+    for (int i = 1; i <= span; i++) begin
+      if (sweep_seen[i] >= 0) begin
+        if (sweep_seen[i] != sweep_seen[last]) begin
+          note = sweep_seen[i][0] ? ", m_axis_tvalid high" : "";
+          $display("  from cycle %0d: busy bits %b%s", i, sweep_seen[i][3:1], note);
+        end
+        last = i;
+      end
+    end
+    check_idle(tiles, "busy");
+  endtask
+
+  // ===============================================================
   // Run translate
   // ===============================================================
   task automatic run_translate();
@@ -1546,7 +1841,11 @@ module ofe_tb;
       "malformed":       run_malformed();
       "core_reset":      run_core_reset();
       "port_reset":      run_port_reset();
-      "registers":       run_registers();
+      "busy":            run_busy();
+      "registers": begin
+        run_registers();
+        run_busy();
+      end
       "translate":       run_translate();
       "test_mode":       run_test_mode();
       "resync":          run_resync();
