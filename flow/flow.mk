@@ -66,7 +66,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
                     clock_slew_repair.tcl scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
-                  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl slew_repair.tcl)
+                  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl slew_repair.tcl \
+                    clock_slew_repair.tcl)
 
 FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
