@@ -123,6 +123,9 @@ R14  0cfc231  global route         +5.0      0          +10.0 0         n/a     
 R14  0cfc231  detailed route 7     n/a       n/a        n/a   n/a       0         985,538 um wire      ``r14_route.rst``
 R14  0cfc231  ECO extracted        -3.6      -4.3       +0.6  n/a       n/a       72 slew pins         ``r14_route.rst``
 R14  0cfc231  ECO repair           +0.4      0          +0.6  n/a       n/a       1 slew pin           ``r14_route.rst``
+S5   b0994d4  synthesis            n/a       n/a        n/a   n/a       n/a       119,905 cells        ``r15_route.rst``
+R15  b0994d4  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r15_route.rst``
+R15  d618075  clock tree           0.0       0.0        0.0   n/a       n/a       7,677 hold buffers   ``r15_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -191,6 +194,12 @@ them, on scripts that were not committed, stopped during their
 transition passes. Their commit column names the tree of their other
 stages (``r14_route.rst``).
 
+Run R15 built every stage in the build folder of the main checkout,
+on the RTL of b0994d4, the tree stage of d618075 and the global-route
+stage of 293dfed. A first global route on d618075 was stopped when the
+tree database read 84.5 ps on a clock net that the tree stage had held
+within 36 ps (``r15_route.rst``).
+
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
 and R8 (``r10_signoff.rst``).
@@ -231,6 +240,7 @@ C23    bf5f6bd  .ci/run on a clean clone         9 passed, 0 failed, 18.9 minute
 C24    bd0b739  .ci/run on a clean clone         9 passed, 0 failed, 21.2 minutes                      ``r13_route.rst``
 C25    c846a88  .ci/run on a clean clone         9 passed, 0 failed, 15.0 minutes                      ``r13_route.rst``
 C26    0cfc231  .ci/run on a clean clone         9 passed, 0 failed, 37.0 minutes beside R14           ``r14_route.rst``
+C27    821db1c  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R15           ``r15_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``

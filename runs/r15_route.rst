@@ -1,0 +1,112 @@
+=====================================================================
+R15: front busy across the hand-offs, clock nets cut at their drivers
+=====================================================================
+
+.. sectnum::
+
+Run
+===
+
+Run R15 rebuilds the block from synthesis in the build folder of the
+main checkout at ``FLOW_CORES=12``, on the RTL of b0994d4, the tree
+stage of d618075 and the global-route stage of 293dfed. Synthesis,
+floorplan and placement ran on b0994d4 and the tree stage on d618075,
+whose stage inputs equal those of 293dfed up to the tree. Timing from
+the flow's own sessions is at SS for setup and FF for hold, and SRAM
+timing rests on the macros' typical-only views and is an estimate.
+
+The following table lists the changes against R14.
+
+==========================================  ========  ==================================================
+Change                                      Commit    Reason
+==========================================  ========  ==================================================
+front busy from the header transfer until   b0994d4   STATUS read all busy bits low for one cycle
+the vectors are copied into the back bank             between a tile's search and its pass 1, and for
+                                                      two cycles after the header transfer
+clock net still over the target at its      d618075   R14's worst routed clock net, a BUFx24 delay
+largest driver cut in two, with a copy of             buffer driving three loads up to 69 um away,
+the driver beside it                                  read 92.6 ps at SS
+last clock pass ahead of global route       293dfed   R15's tree database read 84.5 ps at SS on a net
+                                                      that the tree stage's last pass had left within
+                                                      36 ps
+==========================================  ========  ==================================================
+
+Function
+========
+
+CI run C27 on 821db1c, which holds the RTL of b0994d4 and the bench
+with the new busy sweep, passed every step. Its bench, coverage and
+mutant checks give the following figures against F6.
+
+======================  ==========  ==========
+Figure                  F6          C27
+======================  ==========  ==========
+lines covered           99.6%       99.6%
+branches covered        99.6%       99.6%
+mutants killed          28 of 30    28 of 30
+control mutants killed  17 of 20    17 of 20
+cycles a tile           1,766.5     1,766.5
+======================  ==========  ==========
+
+The busy sweep plays case ``edge`` from an idle engine, tile after
+tile, and places STATUS reads between any two reads whose busy bits
+differ until every change is pinned to adjacent cycles. On the RTL of
+77c708b it failed on three reads with the tile in the engine and
+``m_axis_tvalid`` low, in cycles 1, 2 and 2,383 after the header
+transfer::
+
+    ERROR at 24706.955 ns, cycle 27150: tile 5: STATUS read in cycle 25226, 2383 cycles after the header transfer, returns 00000000 (busy bits 000) with the tile in the engine and m_axis_tvalid low
+
+On b0994d4 the bits read 001 from cycle 1, 010 from cycle 2,384, 100
+from cycle 3,713 and 000 with ``m_axis_tvalid`` high from cycle 4,224,
+and the last beat left in cycle 4,226. The sweep runs inside the
+registers run.
+
+Synthesis and placement
+=======================
+
+Synthesis S5 gave 119,905 cells (S4: 120,410). Detailed placement
+ended with setup met on ideal clocks (0.0 ps).
+
+Clock tree
+==========
+
+The tree stage's first clock pass cut 25 nets at their largest drivers
+and the second 8, and the second ended with three single-load nets over
+36 ps, which a copy cannot relieve::
+
+    Clock slew round 1: 96 nets over 36.0 ps, worst 83.3 ps, 96 drivers resized, 0 copied
+    Clock slew round 12: 2 nets over 36.0 ps, worst 40.0 ps, 1 drivers resized, 1 copied
+    Clock slew round 1: 23 nets over 36.0 ps, worst 75.1 ps, 12 drivers resized, 8 copied
+    Clock slew round 3: 3 nets over 36.0 ps, worst 40.7 ps, 0 drivers resized, 0 copied
+    Clock net u_cost_array/current_clk\[1\] over the target at its largest driver: 36.9 ps, driven by ICGx5_ASAP7_75t_SL
+    Clock net u_cost_array/current_clk\[2\] over the target at its largest driver: 40.7 ps, driven by ICGx5_ASAP7_75t_SL
+    Clock net clknet_copy_22 over the target at its largest driver: 39.4 ps, driven by BUFx24_ASAP7_75t_SL
+
+The stage inserted 7,666 hold buffers and 11 more in its second hold
+pass (R14: 10,139 and 7), and ended with setup and hold met on
+placement parasitics. Setup read -61.0 ps before the repair (R14:
+-88.2 ps).
+
+``flow/clock_slew.py`` on the stage's database (placement parasitics,
+SS) read 9 pins over 45 ps, all on one net::
+
+    clock pins               31946
+    pins over 45.0 ps             9
+    worst transition          84.5 ps  clkbuf_copy_23/A
+      84.5  clkbuf_3_1_0_clk_root_regs/A (clknet_1_0_0_clk_root_regs)
+
+That net is driven by a BUFx12 and loads nine BUFx24 inputs 51 um away.
+A driver over 36 ps would have been resized in the second pass, so the
+net changed after it, by a step that was not found. A session on the
+database that upsized the driver and ran the setup and hold repairs
+left it at BUFx24. The global-route stage of 293dfed therefore lists
+the clock nets over 36 ps and runs the clock pass once more. Tried on
+the tree database, it went from 17 nets over 36 ps (worst 84.2 ps) to
+the same three single-load nets, worst 40.9 ps, in 10 rounds.
+
+Not done
+========
+
+The global route, detailed routing, ECO, final stage, views and
+sign-off of R15 had not completed when this record was written.

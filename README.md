@@ -20,20 +20,24 @@ register port light green, SRAM macros dark grey.
 ## Status
 
 The block is **not signed off**, and the routed block that the figures
-below describe, run R13, is built from RTL with two faults. R13's input
-port gives a tile the LAMBDA and ALPHA2 that stand when its header
-leaves the input buffer, not at the header's transfer, and its register
-port makes accesses with the idle bus after a port reset that falls
-during an access. Commit f69cb16 mends both, and the bench shows each
-fault on the old RTL and passes on the new one (run F6).
+below describe, run R13, is built from RTL with three faults. R13's
+input port gives a tile the LAMBDA and ALPHA2 that stand when its
+header leaves the input buffer, not at the header's transfer, its
+register port makes accesses with the idle bus after a port reset that
+falls during an access, and its STATUS reads all three busy bits low
+for one cycle between a tile's search and its pass 1. Commits f69cb16
+and b0994d4 mend them, and the bench shows each fault on the old RTL
+and passes on the new one (runs F6 and C27).
 
-Run R14 (`runs/r14_route.rst`) rebuilds the block from synthesis on that
-RTL, with the clock drivers now sized at SS in the tree and ECO stages,
-in an empty build folder. Its stages up to detailed routing are
-complete (0 violations), and its ECO repaired the extracted block to
-+0.4 ps of setup at SS and +0.6 ps of hold at FF. The ECO's reroute,
-the final stage, the views and the sign-off have not completed, so no
-figure of this table is R14's unless its row says so.
+Run R15 (`runs/r15_route.rst`) rebuilds the block from synthesis on the
+RTL of b0994d4, in the build folder of the main checkout. Its tree
+stage cuts a clock net that its largest driver cannot hold and gives
+half of its loads a copy of the driver, and its global-route stage
+holds the clock drivers once more on the finished tree. At this commit
+R15 has completed its tree stage and is in its global route, so no
+figure of this table is R15's unless its row says so. Run R14, on the
+RTL of f69cb16, was stopped after its ECO repair, since its RTL has the
+STATUS fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
 sign-off command checks the 45 ps clock limit at TT only.
 `flow/clock_slew.py` measures every clock pin at SS, and that item
@@ -53,11 +57,13 @@ and record are in `runs/README.rst`.
 
 The RTL was frozen at commit db48349 (its `rtl/` tree), which R1 to R13
 build. Commit f69cb16 changes the input port, the register port and the
-top for two faults that the bench now shows on db48349 (the tile
-settings and HEADER are taken at the header's transfer, and no register
-access is made during a port reset), and R14 builds it. An RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+top for two faults that the bench shows on db48349 (the tile settings
+and HEADER are taken at the header's transfer, and no register access
+is made during a port reset), and commit b0994d4 changes the tile
+control and the top so that front busy covers a tile from its header's
+transfer until its vectors move to the back bank. R15 builds both. An
+RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 The following table gives the targets against the measured figures.
 
@@ -66,14 +72,14 @@ The following table gives the targets against the measured figures.
 | Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R13 sign-off |
 | Setup at SS, aged, with OCV | met | +10.7 ps in mode func, extracted; met at TT and FF and in mode shift | R13 sign-off |
 | Hold at SS and FF | met | +21.9 ps at SS, +16.6 ps at TT, +8.1 ps at FF, extracted, in both modes | R13 sign-off |
-| Cells | about 50,000 | 120,410 at LANES = 5 on the RTL of f69cb16 (S3: 119,226; R13: 149,989 standard cells routed) | R14 synthesis, S3, R13 |
+| Cells | about 50,000 | 119,905 at LANES = 5 on the RTL of b0994d4 (S4 on f69cb16: 120,410; S3: 119,226; R13: 149,989 standard cells routed) | S5 (R15 synthesis), S4, S3, R13 |
 | SLVT share | at most 32% of instances | 9.09% of the standard cells on the routed database | R13 |
 | Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.2% of the core outside the macros routed | R13 |
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 401 to 473 ps (mean 432) and 71.5 ps skew at SS, mean 318 ps and 53 ps skew at TT, mean 265 ps and 46 ps skew at FF; port registers 8.0 ps before to 15.3 ps after the mean at SS; 9,159 hold buffers (R12: 63 ps skew at SS, 10,435 hold buffers) | R13 |
 | Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 118 over 45 ps in R13's tree stage (placement parasitics, worst 76.3 ps), none measured on R13's routed block | R13 sign-off, R14 detailed route |
 | Clock routing M5 to M7 | every clock net to the last buffer level | 1,052 trunk nets: 16,633 um on M5 to M7, 1,192 um on M2 to M4 (442 um of it pin access), with 2,697 pieces outside pin access, so the clock-layer check fails | R13 |
 | Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of f69cb16 (R13's RTL: 99.6% and 99.5%) | F6 (F5, R13 sign-off) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of b0994d4 (f69cb16: 99.6% and 99.6%; R13's RTL: 99.6% and 99.5%) | C27 (F6, F5, R13 sign-off) |
 | Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R13 |
 
 ## Open items
@@ -89,14 +95,18 @@ figure. The main ones follow.
   R12 with an unguarded one, R13 with the global-route stage's second
   repair and the clock-net changes), so it stays open with R13's figure.
 - Clock transition at SS: the sign-off command checks the clock limit at
-  TT only, and OpenSTA does not apply the SDC's clock-path limit, so no
-  repair held clock pins to 45 ps at SS before R14. R14's tree stage sizes
-  every clock driver over 36 ps at SS and left 9 nets over 45 ps at their
-  largest drivers (ICGx5 or BUFx24), worst 73.6 ps. Two trials that also
-  split those nets made the nets above them worse (up to 123.6 ps) and
-  were stopped. R14's detailed-routed block, extracted before its ECO,
-  has 34 clock pins over 45 ps at SS on 6 nets (worst 92.6 ps, a BUFx24
-  delay buffer driving three raise buffers over about 65 um).
+  TT only, and OpenSTA does not apply the SDC's clock-path limit (seen
+  again with OpenSTA 3.1.0 on this machine), so no repair held clock
+  pins to 45 ps at SS before R14. R14's tree stage sized the clock
+  drivers and left 9 nets over 45 ps at their largest drivers, and its
+  detailed-routed block, extracted before its ECO, had 34 clock pins
+  over 45 ps at SS on 6 nets (worst 92.6 ps, a BUFx24 delay buffer
+  driving three raise buffers over about 65 um). R15's tree stage also
+  cuts such nets, and its database had one net over 45 ps on placement
+  parasitics (84.5 ps), which had changed after the stage's last clock
+  pass by a step that was not found. Three single-load nets stay
+  between 36 and 41 ps at their largest drivers, since a copy of the
+  driver cannot relieve them.
 - Clock layers: 2,697 trunk wire pieces below M5 outside pin access on
   R13's 1,052 trunk nets (R12: 2,660 on 982). The router drops from M5
   at the first M4 track of each pin's routing cell whether or not other
@@ -117,7 +127,7 @@ figure. The main ones follow.
   port shows at LANES = 5 (`runs/f5_function.rst`).
 - The hand-off views in `views/`, the integration notes
   (`doc/integration.rst`) and the release notes (`doc/release.rst`) are
-  R13's, whose RTL has the two faults above, so R13 must not be
+  R13's, whose RTL has the three faults above, so R13 must not be
   released. No release has been made, since `signoff run --release`
   needs nothing open.
 
@@ -133,8 +143,8 @@ run of the case generator, a Verilator lint, the four-state reset run
 grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
-and calls it. CI runs C18 to C25 took 15.0 to 22.7 minutes, and C26, beside a layout
-run, 37.0 minutes.
+and calls it. CI runs C18 to C25 took 15.0 to 22.7 minutes, and C26
+and C27, beside a layout run, 37.0 and 40.2 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
@@ -170,7 +180,7 @@ with and without supply pins, the SPEF, the GDS and the SDC of both
 modes with the port delays resolved. The written SDC carries the slow
 corner's derates, aging included, and run R8's views took about 6
 minutes. The LEF and the three Liberty models are committed
-in `views/`, written from run R12's routed block, and `make signoff`
+in `views/`, written from run R13's routed block, and `make signoff`
 writes the views first so that the sign-off command can compare the two.
 
 Other targets: `make bench` (the function checks alone), `make xprop`,
