@@ -74,8 +74,25 @@ ofe_eco_summary slew
 # Clock transition at SS
 # Clock drivers are sized on the extracted wires, 1 ps inside the limit,
 # ahead of the setup and hold repairs, which then see the final tree.
+# A net that gives half of its loads to a copy of its driver is rerouted
+# whole, because its old wire still reaches the pins that moved to the
+# copy's net, and neither its driver nor its loads count as changed.
 source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
+set clock_loads [dict create]
+foreach net [ofe_clock_nets] {
+  dict set clock_loads [$net getName] [llength [$net getITerms]]
+}
 ofe_repair_clock_slew $::env(OFE_ECO_CLOCK_SLEW) {}
+set cleared 0
+foreach net [ofe_clock_nets] {
+  set name [$net getName]
+  if { [dict exists $clock_loads $name] && [llength [$net getITerms]] < [dict get $clock_loads $name]
+       && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::report "ECO clock nets cut by the clock pass and cleared: $cleared"
 
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
   -repair_tns 100 -verbose
