@@ -62,12 +62,11 @@ FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
-                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl port_clocks.tcl cts_hold.tcl \
+                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl port_clocks.tcl cts_hold.tcl cts_clock.tcl \
                     clock_slew_repair.tcl scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
-                  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl slew_repair.tcl \
-                    clock_slew_repair.tcl)
+                  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl global_route_post.tcl slew_repair.tcl)
 
 FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
@@ -138,7 +137,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) do-4_1_cts
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold
 	test $(FLOW_RESULTS)/4_2_cts_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb
-	cp $(FLOW_RESULTS)/4_2_cts_hold.odb $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_clock.tcl RUN_LOG_NAME_STEM=4_3_cts_clock
+	test $(FLOW_RESULTS)/4_3_cts_clock.odb -nt $(FLOW_RESULTS)/4_2_cts_hold.odb
+	cp $(FLOW_RESULTS)/4_3_cts_clock.odb $@
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt

@@ -1,29 +1,6 @@
 # ---------------------------------------------------------------
-# route_pre.tcl  clock transition and trunk rule before global route
+# route_pre.tcl  clock trunk routing rule before global route
 # ---------------------------------------------------------------
-
-# Clock transition at SS
-# Run R15's tree stage ended its last clock pass with every clock pin
-# within 40.7 ps at SS, yet its database read 84.5 ps on
-# clknet_1_0_0_clk_root_regs, a BUFx12 driving nine BUFx24 inputs 51 um
-# away, in a fresh session. The step that changed the net after that
-# pass was not found, and the setup and hold repairs left the driver
-# alone when tried on the database. The clock drivers are therefore
-# held to the tree stage's target once more on the finished tree,
-# ahead of the global route and its timing repair.
-source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach net [ofe_clock_nets] {
-  set slew [ofe_net_worst_slew $net]
-  if { $slew > $::env(OFE_CTS_CLOCK_SLEW) } {
-    set driver [$net getFirstOutput]
-    set master [expr {$driver == "NULL" ? "a port" : [[[$driver getInst] getMaster] getName]}]
-    utl::report [format "Clock net %s at %.1f ps from the tree stage, driven by %s" [$net getName] $slew $master]
-  }
-}
-ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}
-detailed_placement
 
 # Routing layers
 # Clock nets above the leaf level are held to M5 to M7, as at the
