@@ -29,7 +29,11 @@ foreach net [ofe_clock_nets] {
     utl::report [format "Clock net %s at %.1f ps after the hold pass, driven by %s" [$net getName] $slew $master]
   }
 }
-ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}
+# The first placement estimate after the pass's own edits leaves some
+# nets with their old parasitics. On R15's tree the root nets read
+# 18.7 and 19.7 ps after such an estimate and 62.8 and 63.2 ps after a
+# second one, as in a fresh session, so each round estimates twice.
+ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement; estimate_parasitics -placement}
 detailed_placement
 
 # Hold after the resizes
