@@ -29,11 +29,17 @@ foreach net [ofe_clock_nets] {
     utl::report [format "Clock net %s at %.1f ps after the hold pass, driven by %s" [$net getName] $slew $master]
   }
 }
-# The first placement estimate after the pass's own edits leaves some
-# nets with their old parasitics. On R15's tree the root nets read
-# 18.7 and 19.7 ps after such an estimate and 62.8 and 63.2 ps after a
-# second one, as in a fresh session, so each round estimates twice.
-ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement; estimate_parasitics -placement}
+
+# Within the pass, a net that a round has just cut can read the
+# parasitics it had before. On R15's tree the root nets read 18.7 and
+# 19.7 ps when the pass ended and 62.8 and 63.2 ps after one more
+# estimate, as in a fresh session. The pass is therefore run again
+# until a run begins with nothing over the target.
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  if { [ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}] == 0 } {
+    break
+  }
+}
 detailed_placement
 
 # Hold after the resizes
