@@ -589,9 +589,9 @@ Each SRAM then gets a copy of the nearest leaf buffer of the ungated
 tree, beside that buffer and driven from its input, and clock wires over
 70 um get repeaters.
 
-Every clock pin is held to 36 ps at SS on the placement estimate in the
-tree stage, and to 44 ps on the extracted wires in the ECO, which leaves
-room below the 45 ps limit for the routed wires. A net over the target
+The clock drivers are repaired against 36 ps at SS on the placement
+estimate in the tree stage, and against 44 ps on the extracted wires in
+the ECO, which leaves room below the 45 ps limit for the routed wires. A net over the target
 gets the next drive strength of its driver. A net that is still over at
 its largest driver is limited by its wire, so its loads are cut in two
 along their longer side, and the far half gets a copy of the driver

@@ -126,6 +126,8 @@ R14  0cfc231  ECO repair           +0.4      0          +0.6  n/a       n/a     
 S5   b0994d4  synthesis            n/a       n/a        n/a   n/a       n/a       119,905 cells        ``r15_route.rst``
 R15  b0994d4  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r15_route.rst``
 R15  d618075  clock tree           0.0       0.0        0.0   n/a       n/a       7,677 hold buffers   ``r15_route.rst``
+R15  293dfed  global route         n/a       n/a        n/a   0         n/a       stopped, EST-0104    ``r15_route.rst``
+R15  286e3d3  clock tree, last     -11.1     -31.4      0.0   n/a       n/a       572 hold buffers     ``r15_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -195,10 +197,15 @@ transition passes. Their commit column names the tree of their other
 stages (``r14_route.rst``).
 
 Run R15 built every stage in the build folder of the main checkout,
-on the RTL of b0994d4, the tree stage of d618075 and the global-route
-stage of 293dfed. A first global route on d618075 was stopped when the
-tree database read 84.5 ps on a clock net that the tree stage had held
-within 36 ps (``r15_route.rst``).
+on the RTL of b0994d4 and the flow of 286e3d3. A first global route on
+d618075 was stopped when the tree database read 84.5 ps on a clock net
+that the tree stage had held within 36 ps. A second, on 293dfed, ran
+the clock pass again inside the global-route session and stopped on
+EST-0104 in its repair after routing. The tree stage's last step
+(``flow/cts_clock.tcl``) then ran by hand on the database of its
+second hold pass, whose scripts had not changed, on 1b13ebd, f908e98
+and 286e3d3, and the stage stamp was renewed each time
+(``r15_route.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5

@@ -8,10 +8,13 @@ Run
 ===
 
 Run R15 rebuilds the block from synthesis in the build folder of the
-main checkout at ``FLOW_CORES=12``, on the RTL of b0994d4, the tree
-stage of d618075 and the global-route stage of 293dfed. Synthesis,
-floorplan and placement ran on b0994d4 and the tree stage on d618075,
-whose stage inputs equal those of 293dfed up to the tree. Timing from
+main checkout at ``FLOW_CORES=12``, on the RTL of b0994d4 and the flow
+of 286e3d3. Synthesis, floorplan and placement ran on b0994d4, and the
+tree stage's first two steps on d618075, whose scripts for them equal
+those of 286e3d3. The stage's last step, the clock pass of
+``flow/cts_clock.tcl``, ran by hand on the database of the second hold
+pass, and the stage stamp was renewed, so that make went on from the
+global route. Timing from
 the flow's own sessions is at SS for setup and FF for hold, and SRAM
 timing rests on the macros' typical-only views and is an estimate.
 
@@ -26,8 +29,8 @@ the vectors are copied into the back bank             between a tile's search an
 clock net still over the target at its      d618075   R14's worst routed clock net, a BUFx24 delay
 largest driver cut in two, with a copy of             buffer driving three loads up to 69 um away,
 the driver beside it                                  read 92.6 ps at SS
-last clock pass ahead of global route       293dfed   R15's tree database read 84.5 ps at SS on a net
-                                                      that the tree stage's last pass had left within
+last clock pass in a tree-stage step of     286e3d3   R15's tree database read 84.5 ps at SS on a net
+its own, with a hold pass after it                    that the tree stage's last pass had left within
                                                       36 ps
 ==========================================  ========  ==================================================
 
@@ -100,13 +103,65 @@ That net is driven by a BUFx12 and loads nine BUFx24 inputs 51 um away.
 A driver over 36 ps would have been resized in the second pass, so the
 net changed after it, by a step that was not found. A session on the
 database that upsized the driver and ran the setup and hold repairs
-left it at BUFx24. The global-route stage of 293dfed therefore lists
-the clock nets over 36 ps and runs the clock pass once more. Tried on
-the tree database, it went from 17 nets over 36 ps (worst 84.2 ps) to
-the same three single-load nets, worst 40.9 ps, in 10 rounds.
+left it at BUFx24. Tried on the tree database in a session of its own,
+the clock pass went from 17 nets over 36 ps (worst 84.2 ps) to the same
+three single-load nets, worst 40.9 ps, in 10 rounds.
+
+Commit 293dfed put that pass at the start of the global-route session.
+The route itself ended with no overflow on 1,220,628 um, but the
+stage's repair after it stopped at once::
+
+    repair_design -verbose
+    [ERROR EST-0104] inconsistent parasitics state
+
+The placement estimate that the pass made in that session is the likely
+cause, since the stage had never estimated parasitics before routing.
+Commit 1b13ebd moves the pass into a step of the tree stage with a
+session of its own (``flow/cts_clock.tcl``), after the second hold
+pass, and repairs hold once more after its resizes.
+
+Last clock step
+===============
+
+The step ran three times by hand on the database of the second hold
+pass, each time followed by ``flow/clock_slew.py`` on the database it
+wrote. Each run began with the same 17 nets over 36 ps (worst 84.2 ps),
+and its pass went to the same three single-load nets (worst 40.9 ps) in
+10 rounds with the same figures in every round. The step then inserted
+572 hold buffers and ended with hold met and -11.1 ps of setup on
+placement parasitics, which the global-route stage's repair takes up.
+The fresh session read otherwise.
+
+=========  ====================================  ==============================
+Commit     Pass                                  Fresh session, pins over 45 ps
+=========  ====================================  ==============================
+1b13ebd    one estimate a round                  13, worst 64.1 ps
+f908e98    two estimates a round                 13, worst 64.1 ps
+286e3d3    pass repeated until a run finds none  13, worst 64.1 ps
+=========  ====================================  ==============================
+
+The 13 pins are the inputs of the BUFx24 copies that the pass hung on
+the two root nets, all 58 um from their drivers. In a session of the
+trials, the pass left the root nets at 18.7 and 19.7 ps, and one more
+placement estimate after it returned gave 62.8 and 63.2 ps, as in a
+fresh session. In the step of 286e3d3 the second pass's first round
+again read 40.9 ps, so its repeat did not see the root nets either, and
+the cause of the difference has not been found. A BUFx24 at each end
+of a 58 um root net does not hold 45 ps at SS with six BUFx24 inputs,
+so the cuts at the root add load without shortening the wire.
+
+Global route
+============
+
+The global route on 286e3d3's tree was running when this record was
+written.
 
 Not done
 ========
 
 The global route, detailed routing, ECO, final stage, views and
-sign-off of R15 had not completed when this record was written.
+sign-off of R15 had not completed when this record was written. The
+clock pass's in-session figures on nets that it cuts differ from a
+fresh session's, which leaves the root nets over 45 ps on placement
+parasitics and is not understood. Three single-load clock nets stay
+between 37 and 41 ps at their largest drivers.

@@ -32,12 +32,15 @@ and passes on the new one (runs F6 and C27).
 Run R15 (`runs/r15_route.rst`) rebuilds the block from synthesis on the
 RTL of b0994d4, in the build folder of the main checkout. Its tree
 stage cuts a clock net that its largest driver cannot hold and gives
-half of its loads a copy of the driver, and its global-route stage
-holds the clock drivers once more on the finished tree. At this commit
-R15 has completed its tree stage and is in its global route, so no
-figure of this table is R15's unless its row says so. Run R14, on the
-RTL of f69cb16, was stopped after its ECO repair, since its RTL has the
-STATUS fault (`runs/r14_route.rst`).
+half of its loads a copy of the driver, and a last step of the stage
+repeats that pass on the finished tree. At this commit R15 has
+completed its tree stage and is in its global route, so no figure of
+this table is R15's unless its row says so. Its tree database has 13
+clock pins over 45 ps at SS on placement parasitics, all on the two
+root nets (worst 64.1 ps), which the pass read as within 36 ps in its
+own session, for a reason not yet found. Run R14, on the RTL of
+f69cb16, was stopped after its ECO repair, since its RTL has the STATUS
+fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
 sign-off command checks the 45 ps clock limit at TT only.
 `flow/clock_slew.py` measures every clock pin at SS, and that item
@@ -102,11 +105,13 @@ figure. The main ones follow.
   detailed-routed block, extracted before its ECO, had 34 clock pins
   over 45 ps at SS on 6 nets (worst 92.6 ps, a BUFx24 delay buffer
   driving three raise buffers over about 65 um). R15's tree stage also
-  cuts such nets, and its database had one net over 45 ps on placement
-  parasitics (84.5 ps), which had changed after the stage's last clock
-  pass by a step that was not found. Three single-load nets stay
-  between 36 and 41 ps at their largest drivers, since a copy of the
-  driver cannot relieve them.
+  cuts such nets. Its database has 13 clock pins over 45 ps on the two
+  root nets (64.1 ps) on placement parasitics, where the pass's own
+  session read them within 36 ps, and one more estimate after the pass
+  read them as a fresh session does. The cuts at the root add BUFx24
+  inputs 58 um from their drivers without shortening the wire. Three
+  single-load nets stay between 37 and 41 ps at their largest drivers,
+  since a copy of the driver cannot relieve them.
 - Clock layers: 2,697 trunk wire pieces below M5 outside pin access on
   R13's 1,052 trunk nets (R12: 2,660 on 982). The router drops from M5
   at the first M4 track of each pin's routing cell whether or not other
