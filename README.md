@@ -79,7 +79,7 @@ The following table gives the targets against the measured figures.
 | SLVT share | at most 32% of instances | 9.09% of the standard cells on the routed database | R13 |
 | Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.2% of the core outside the macros routed | R13 |
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 401 to 473 ps (mean 432) and 71.5 ps skew at SS, mean 318 ps and 53 ps skew at TT, mean 265 ps and 46 ps skew at FF; port registers 8.0 ps before to 15.3 ps after the mean at SS; 9,159 hold buffers (R12: 63 ps skew at SS, 10,435 hold buffers) | R13 |
-| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 118 over 45 ps in R13's tree stage (placement parasitics, worst 76.3 ps), none measured on R13's routed block | R13 sign-off, R14 detailed route |
+| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 13 over 45 ps on R15's tree database (placement parasitics, worst 64.1 ps, the two root nets); none measured on R13's routed block | R13 sign-off, R14 detailed route, R15 tree |
 | Clock routing M5 to M7 | every clock net to the last buffer level | 1,052 trunk nets: 16,633 um on M5 to M7, 1,192 um on M2 to M4 (442 um of it pin access), with 2,697 pieces outside pin access, so the clock-layer check fails | R13 |
 | Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of b0994d4 (f69cb16: 99.6% and 99.6%; R13's RTL: 99.6% and 99.5%) | C27 (F6, F5, R13 sign-off) |
