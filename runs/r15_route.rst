@@ -153,14 +153,21 @@ so the cuts at the root add load without shortening the wire.
 Global route
 ============
 
-The global route on 286e3d3's tree was running when this record was
-written.
+The global route on 286e3d3's tree ended with no overflow on
+1,223,440 um of wire (R14: 1,233,873 um), and its repairs left setup
+and hold met on global-route parasitics (0.0 ps, hold repaired with
+10 ps of margin)::
+
+    Timing after global_route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+
+Its electrical report lists 5 pins over their limits at SS. Detailed
+routing had started when this record was written.
 
 Not done
 ========
 
-The global route, detailed routing, ECO, final stage, views and
-sign-off of R15 had not completed when this record was written. The
+Detailed routing, the ECO, the final stage, the views and the sign-off
+of R15 had not completed when this record was written. The
 clock pass's in-session figures on nets that it cuts differ from a
 fresh session's, which leaves the root nets over 45 ps on placement
 parasitics and is not understood. Three single-load clock nets stay

@@ -34,7 +34,8 @@ RTL of b0994d4, in the build folder of the main checkout. Its tree
 stage cuts a clock net that its largest driver cannot hold and gives
 half of its loads a copy of the driver, and a last step of the stage
 repeats that pass on the finished tree. At this commit R15 has
-completed its tree stage and is in its global route, so no figure of
+completed its global route (no overflow, setup and hold met on
+global-route parasitics) and is in detailed routing, so no figure of
 this table is R15's unless its row says so. Its tree database has 13
 clock pins over 45 ps at SS on placement parasitics, all on the two
 root nets (worst 64.1 ps), which the pass read as within 36 ps in its
