@@ -160,8 +160,14 @@ and hold met on global-route parasitics (0.0 ps, hold repaired with
 
     Timing after global_route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
 
-Its electrical report lists 5 pins over their limits at SS. Detailed
-routing had started when this record was written.
+Its electrical report lists 5 pins over 75 ps at SS, four of them clock
+buffer inputs (R14: three)::
+
+    clkbuf_0_u_refine/g_fetch_cur[0].row_clk/A   75.00   89.25  -14.25 (VIOLATED)
+    wire85418/A                            75.00   80.04   -5.04 (VIOLATED)
+    clkbuf_raise_21185663/A                75.00   79.14   -4.14 (VIOLATED)
+
+Detailed routing had started when this record was written.
 
 Not done
 ========
