@@ -73,16 +73,23 @@ ofe_eco_summary slew
 
 # Clock transition at SS
 # Clock drivers are sized on the extracted wires, 1 ps inside the limit,
-# ahead of the setup and hold repairs, which then see the final tree.
-# A net that gives half of its loads to a copy of its driver is rerouted
-# whole, because its old wire still reaches the pins that moved to the
-# copy's net, and neither its driver nor its loads count as changed.
+# and nets still over it at their largest driver get repeaters, ahead
+# of the setup and hold repairs, which then see the final tree. The
+# repeaters are inserted outside an incremental global route, which the
+# detailed-routing source of parasitics needs (the insertion stopped on
+# a null global route otherwise), so the pass estimates the nets it
+# changes from placement.
+# A net that gives loads to a repeater is rerouted whole, because its
+# old wire still reaches the pins that moved.
 source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
+source $::env(OFE_FLOW_DIR)/eco_clock.tcl
 set clock_loads [dict create]
 foreach net [ofe_clock_nets] {
   dict set clock_loads [$net getName] [llength [$net getITerms]]
 }
-ofe_repair_clock_slew $::env(OFE_ECO_CLOCK_SLEW) {}
+est::set_parasitics_src placement
+ofe_repeat_clock_nets $::env(OFE_ECO_CLOCK_SLEW)
+est::set_parasitics_src detailed_routing
 set cleared 0
 foreach net [ofe_clock_nets] {
   set name [$net getName]

@@ -72,7 +72,7 @@ FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/drt.sha $(FLOW_ROOT)/flow/cts.mk \
                   $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_access.tcl eco_summary.tcl \
-                    slew_repair.tcl clock_slew_repair.tcl set_rc.tcl checks.tcl)
+                    slew_repair.tcl clock_slew_repair.tcl eco_clock.tcl set_rc.tcl checks.tcl)
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
