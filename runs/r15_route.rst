@@ -32,7 +32,7 @@ the driver beside it                                  read 92.6 ps at SS
 last clock pass in a tree-stage step of     286e3d3   R15's tree database read 84.5 ps at SS on a net
 its own, with a hold pass after it                    that the tree stage's last pass had left within
                                                       36 ps
-ECO: a clock net still over the target at   ECOCLK    a cut at the driver shortens no wire, and the
+ECO: a clock net still over the target at   dbf600a   a cut at the driver shortens no wire, and the
 its largest driver gets a repeater halfway            tree's root nets kept 63 ps at SS with six
 to its far loads                                      BUFx24 copies on each
 ==========================================  ========  ==================================================
@@ -186,7 +186,7 @@ connects its copy in the database alone, does not. That the estimator
 misses the nets of such a cut is the likely cause of the difference,
 and it was not traced further.
 
-Commit ECOCLK gives the ECO a clock pass of its own
+Commit dbf600a gives the ECO a clock pass of its own
 (``flow/eco_clock.tcl``). It sizes drivers as before and puts a repeater
 halfway between a driver at its largest size and the centre of the
 loads over the target. With the detailed-routing source of parasitics
