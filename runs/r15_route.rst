@@ -170,7 +170,47 @@ buffer inputs (R14: three)::
     wire85418/A                            75.00   80.04   -5.04 (VIOLATED)
     clkbuf_raise_21185663/A                75.00   79.14   -4.14 (VIOLATED)
 
-Detailed routing had started when this record was written.
+Detailed route
+==============
+
+The router ran to its own end at 12 threads and left no violation after
+seven passes, in 3 h 00 min at a peak of 47.8 GB (R14: 2 h 45 min)::
+
+    [INFO DRT-0199]   Number of violations = 35128.
+    [INFO DRT-0199]   Number of violations = 3709.
+    [INFO DRT-0199]   Number of violations = 2196.
+    [INFO DRT-0199]   Number of violations = 46.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 976707 um.
+
+ECO
+===
+
+The ECO step of dbf600a ran on the routed block. Its extraction gave 50
+data pins over 75 ps, which the slew repair took under the limit after
+holding out one net on RSZ-0074, and 7 clock nets over 44 ps at SS
+(R14: 6 nets, worst 92.6 ps)::
+
+    ECO extracted: setup WNS 4.5 ps (SS), TNS 0.0 ps, hold WNS 12.2 ps (SS) 0.8 ps (FF), 0 setup and 0 hold endpoints, 50 slew and 0 capacitance violations
+    ECO slew repair stopped on RSZ-0074, net net83261 held out
+    ECO slew: setup WNS 4.5 ps (SS), TNS 0.0 ps, hold WNS 12.2 ps (SS) 0.8 ps (FF), 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
+    ECO clock round 1: 7 nets over 44.0 ps, worst 56.7 ps, 5 drivers resized, 2 repeaters
+    ECO clock round 2: 4 nets over 44.0 ps, worst 56.0 ps, 2 drivers resized, 2 repeaters
+    ECO clock round 3: 2 nets over 44.0 ps, worst 54.3 ps, 2 drivers resized, 0 repeaters
+    ECO clock round 4: 2 nets over 44.0 ps, worst 53.1 ps, 1 drivers resized, 1 repeaters
+    ECO clock round 5: 1 nets over 44.0 ps, worst 52.7 ps, 0 drivers resized, 1 repeaters
+    ECO clock round 6: 0 nets over 44.0 ps, worst 43.6 ps, 0 drivers resized, 0 repeaters
+    ECO setup: setup WNS 0.0 ps (SS), TNS 0.0 ps, hold WNS 26.4 ps (SS) -13.1 ps (FF), 0 setup and 219 hold endpoints, 0 slew and 0 capacitance violations
+    ECO repaired: setup WNS 0.0 ps (SS), TNS 0.0 ps, hold WNS 26.4 ps (SS) 0.0 ps (FF), 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
+    ECO cells added or resized: 342, held in place: 150227
+
+The clock pass resized 10 drivers and inserted 6 repeaters. After it,
+219 endpoints missed hold at FF by up to 13.1 ps, most of them SRAM
+data inputs (``u_cur_census``, ``u_flow_a``, ``u_ref_pixels_0``), and
+the hold repair took them back to 0.0 ps by resizing 65 cells. The
+reroute had 796 nets to route.
 
 ECO clock pass
 ==============

@@ -32,16 +32,15 @@ and passes on the new one (runs F6 and C27).
 Run R15 (`runs/r15_route.rst`) rebuilds the block from synthesis on the
 RTL of b0994d4, in the build folder of the main checkout. Its tree
 stage cuts a clock net that its largest driver cannot hold and gives
-half of its loads a copy of the driver, and a last step of the stage
-repeats that pass on the finished tree. At this commit R15 has
-completed its global route (no overflow, setup and hold met on
-global-route parasitics) and is in detailed routing, so no figure of
-this table is R15's unless its row says so. Its tree database has 13
-clock pins over 45 ps at SS on placement parasitics, all on the two
-root nets (worst 64.1 ps), which the pass read as within 36 ps in its
-own session, for a reason not yet found. Run R14, on the RTL of
-f69cb16, was stopped after its ECO repair, since its RTL has the STATUS
-fault (`runs/r14_route.rst`).
+half of its loads a copy of the driver, and its ECO (commit dbf600a)
+puts a repeater halfway to the far loads of a clock net that is still
+over 44 ps at SS at its largest driver. At this commit R15's detailed
+route has ended with no violation on 976,707 um, and its ECO has
+repaired 50 data pins and 7 clock nets over their limits on the
+extracted wires (clock worst 56.7 ps at SS before the pass) and is
+rerouting, so no figure of this table is R15's unless its row says so.
+Run R14, on the RTL of f69cb16, was stopped after its ECO repair, since
+its RTL has the STATUS fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
 sign-off command checks the 45 ps clock limit at TT only.
 `flow/clock_slew.py` measures every clock pin at SS, and that item
