@@ -129,6 +129,9 @@ R15  d618075  clock tree           0.0       0.0        0.0   n/a       n/a     
 R15  293dfed  global route         n/a       n/a        n/a   0         n/a       stopped, EST-0104    ``r15_route.rst``
 R15  286e3d3  clock tree, last     -11.1     -31.4      0.0   n/a       n/a       572 hold buffers     ``r15_route.rst``
 R15  286e3d3  global route         0.0       0.0        0.0   0         n/a       1,223,440 um wire    ``r15_route.rst``
+R15  286e3d3  detailed route 6     n/a       n/a        n/a   n/a       0         976,707 um wire      ``r15_route.rst``
+R15  dbf600a  ECO extracted        +4.5      0          +0.8  n/a       n/a       50 slew pins         ``r15_route.rst``
+R15  dbf600a  ECO repair           0.0       0          0.0   n/a       n/a       342 cells changed    ``r15_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
