@@ -132,6 +132,7 @@ R15  286e3d3  global route         0.0       0.0        0.0   0         n/a     
 R15  286e3d3  detailed route 6     n/a       n/a        n/a   n/a       0         976,707 um wire      ``r15_route.rst``
 R15  dbf600a  ECO extracted        +4.5      0          +0.8  n/a       n/a       50 slew pins         ``r15_route.rst``
 R15  dbf600a  ECO repair           0.0       0          0.0   n/a       n/a       342 cells changed    ``r15_route.rst``
+R15  dbf600a  ECO route 1          n/a       n/a        n/a   n/a       24        stopped, DRT-1231    ``r15_route.rst``
 ===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

@@ -209,8 +209,29 @@ holding out one net on RSZ-0074, and 7 clock nets over 44 ps at SS
 The clock pass resized 10 drivers and inserted 6 repeaters. After it,
 219 endpoints missed hold at FF by up to 13.1 ps, most of them SRAM
 data inputs (``u_cur_census``, ``u_flow_a``, ``u_ref_pixels_0``), and
-the hold repair took them back to 0.0 ps by resizing 65 cells. The
-reroute had 796 nets to route.
+the hold repair took them back to +0.018 ps with 65 resizes and 2 hold
+buffers.
+
+ECO route
+=========
+
+The reroute had 796 nets to route. Its first pass took 55 min and its
+second 59 min, at 12 threads and a peak of 47.9 GB, and the third
+stopped at once on a pin that the ECO had not touched::
+
+    [INFO DRT-0199]   Number of violations = 1261.
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_census/line\[1885\]$_DFF_P_/D does not have access point
+
+The flow's retry cleared that pin's net (``flow/eco_access.tcl``) and
+started the reroute again from the first pass. It was stopped after
+two minutes, because a reroute takes over two hours and the machine
+was needed for CI run C29. The reroute is the next step of R15, from
+the cleared database ``5_2_eco_placed.odb``. The cause of the lost
+access point was not traced. The flip-flop stands between cells of the
+census unit that the ECO did not list, and which of its neighbours the
+legalization moved has not been read.
 
 ECO clock pass
 ==============
@@ -251,9 +272,10 @@ estimates for the new nets, and its reroute was not run.
 Not done
 ========
 
-Detailed routing, the ECO, the final stage, the views and the sign-off
-of R15 had not completed when this record was written. The
-clock pass's in-session figures on nets that it cuts differ from a
-fresh session's, which leaves the root nets over 45 ps on placement
-parasitics and is not understood. Three single-load clock nets stay
-between 37 and 41 ps at their largest drivers.
+The ECO reroute, the final stage, the views and the sign-off of R15
+had not completed when this record was written, so no routed clock
+figure after the ECO exists. The ECO's clock figures after its pass
+rest on placement estimates of the changed nets. The tree stage's cut
+at the driver reads differently in its own session and in a fresh one,
+most likely because the estimator misses nets that are edited in the
+database alone, and that was not traced further.

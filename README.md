@@ -37,8 +37,11 @@ puts a repeater halfway to the far loads of a clock net that is still
 over 44 ps at SS at its largest driver. At this commit R15's detailed
 route has ended with no violation on 976,707 um, and its ECO has
 repaired 50 data pins and 7 clock nets over their limits on the
-extracted wires (clock worst 56.7 ps at SS before the pass) and is
-rerouting, so no figure of this table is R15's unless its row says so.
+extracted wires (clock worst 56.7 ps at SS before the pass). The ECO's
+reroute stopped in its third pass on a pin without an access point
+(DRT-1231), after two passes of about an hour each that left 24
+violations, and it is to be run again from the cleared database. No
+figure of this table is R15's unless its row says so.
 Run R14, on the RTL of f69cb16, was stopped after its ECO repair, since
 its RTL has the STATUS fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
@@ -79,7 +82,7 @@ The following table gives the targets against the measured figures.
 | SLVT share | at most 32% of instances | 9.09% of the standard cells on the routed database | R13 |
 | Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.2% of the core outside the macros routed | R13 |
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 401 to 473 ps (mean 432) and 71.5 ps skew at SS, mean 318 ps and 53 ps skew at TT, mean 265 ps and 46 ps skew at FF; port registers 8.0 ps before to 15.3 ps after the mean at SS; 9,159 hold buffers (R12: 63 ps skew at SS, 10,435 hold buffers) | R13 |
-| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 13 over 45 ps on R15's tree database (placement parasitics, worst 64.1 ps, the two root nets); none measured on R13's routed block | R13 sign-off, R14 detailed route, R15 tree |
+| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 7 nets over 44 ps, worst 56.7 ps, on R15's routed block before its ECO (extracted, read in the ECO session); none measured on R13's routed block | R13 sign-off, R14 detailed route, R15 ECO |
 | Clock routing M5 to M7 | every clock net to the last buffer level | 1,052 trunk nets: 16,633 um on M5 to M7, 1,192 um on M2 to M4 (442 um of it pin access), with 2,697 pieces outside pin access, so the clock-layer check fails | R13 |
 | Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of b0994d4 (f69cb16: 99.6% and 99.6%; R13's RTL: 99.6% and 99.5%) | C27 (F6, F5, R13 sign-off) |
@@ -104,14 +107,11 @@ figure. The main ones follow.
   drivers and left 9 nets over 45 ps at their largest drivers, and its
   detailed-routed block, extracted before its ECO, had 34 clock pins
   over 45 ps at SS on 6 nets (worst 92.6 ps, a BUFx24 delay buffer
-  driving three raise buffers over about 65 um). R15's tree stage also
-  cuts such nets. Its database has 13 clock pins over 45 ps on the two
-  root nets (64.1 ps) on placement parasitics, where the pass's own
-  session read them within 36 ps, and one more estimate after the pass
-  read them as a fresh session does. The cuts at the root add BUFx24
-  inputs 58 um from their drivers without shortening the wire. Three
-  single-load nets stay between 37 and 41 ps at their largest drivers,
-  since a copy of the driver cannot relieve them.
+  driving three raise buffers over about 65 um). R15's routed block,
+  extracted before its ECO, had 7 clock nets over 44 ps at SS (worst
+  56.7 ps), and the ECO's clock pass took them within 44 ps with 10
+  driver resizes and 6 repeaters, on placement estimates of the nets
+  it changed. No routed figure after the ECO exists yet.
 - Clock layers: 2,697 trunk wire pieces below M5 outside pin access on
   R13's 1,052 trunk nets (R12: 2,660 on 982). The router drops from M5
   at the first M4 track of each pin's routing cell whether or not other
@@ -126,6 +126,9 @@ figure. The main ones follow.
   the flow's own ECO session.
 - The router's memory peaks at 47 to 48 GB in pass 0 at 12 threads, so
   `make detail-route` and `make eco` need a swap file on this machine.
+  R15's detailed route took 3 h 00 min, and its ECO reroute spent about
+  an hour on each pass although it had only 796 nets to route. A stop on
+  DRT-1231 restarts the reroute from its first pass.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
