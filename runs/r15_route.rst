@@ -228,10 +228,13 @@ The flow's retry cleared that pin's net (``flow/eco_access.tcl``) and
 started the reroute again from the first pass. It was stopped after
 two minutes, because a reroute takes over two hours and the machine
 was needed for CI run C29. The reroute is the next step of R15, from
-the cleared database ``5_2_eco_placed.odb``. The cause of the lost
-access point was not traced. The flip-flop stands between cells of the
-census unit that the ECO did not list, and which of its neighbours the
-legalization moved has not been read.
+the cleared database ``5_2_eco_placed.odb``. Against the routed database,
+13 cells that the ECO's hold repair added lie within 6 um of the
+flip-flop, among them a BUFx2 (``u_cur_census/hold95430``) in the row
+below it, overlapping it in x. Which of them took the access point was
+not traced. Most of the ECO's 342 changed cells come from that hold
+repair, which answered the later SRAM clock arrivals that the clock
+pass had made.
 
 ECO clock pass
 ==============
