@@ -233,8 +233,9 @@ the cleared database ``5_2_eco_placed.odb``. Against the routed database,
 flip-flop, among them a BUFx2 (``u_cur_census/hold95430``) in the row
 below it, overlapping it in x. Which of them took the access point was
 not traced. Most of the ECO's 342 changed cells come from that hold
-repair, which answered the later SRAM clock arrivals that the clock
-pass had made.
+repair. Its 219 hold misses appeared across the clock pass and the
+setup repair (50 of whose 53 resizes changed threshold voltage), and
+which of the two moved them was not read.
 
 ECO clock pass
 ==============
