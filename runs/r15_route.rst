@@ -206,11 +206,14 @@ holding out one net on RSZ-0074, and 7 clock nets over 44 ps at SS
     ECO repaired: setup WNS 0.0 ps (SS), TNS 0.0 ps, hold WNS 26.4 ps (SS) 0.0 ps (FF), 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
     ECO cells added or resized: 342, held in place: 150227
 
-The clock pass resized 10 drivers and inserted 6 repeaters. After it,
-219 endpoints missed hold at FF by up to 13.1 ps, most of them SRAM
-data inputs (``u_cur_census``, ``u_flow_a``, ``u_ref_pixels_0``), and
-the hold repair took them back to +0.018 ps with 65 resizes and 2 hold
-buffers.
+The clock pass resized 10 drivers and inserted 6 repeaters. After it
+and the setup repair, 219 endpoints missed hold at FF by up to 13.1 ps,
+most of them SRAM data inputs (``u_cur_census``, ``u_flow_a``,
+``u_ref_pixels_0``), and the hold repair took them back to +0.018 ps.
+Its summary line reports 2 hold buffers, but against the routed
+database the ECO's database holds 285 new cells: 241 hold buffers
+(113 in ``u_census``, 54 in ``u_cur_census``, 66 in the sweep lanes),
+38 slew repair buffers and the 6 repeaters.
 
 ECO route
 =========
