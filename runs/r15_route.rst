@@ -236,9 +236,18 @@ the cleared database ``5_2_eco_placed.odb``. Against the routed database,
 flip-flop, among them a BUFx2 (``u_cur_census/hold95430``) in the row
 below it, overlapping it in x. Which of them took the access point was
 not traced. Most of the ECO's 342 changed cells come from that hold
-repair. Its 219 hold misses appeared across the clock pass and the
-setup repair (50 of whose 53 resizes changed threshold voltage), and
-which of the two moved them was not read.
+repair. A trial session of the ECO step that stopped after the clock
+pass, in a build folder of its own, shows that the pass alone moved
+them::
+
+    ECO clock: setup WNS -15.2 ps (SS), TNS -409.3 ps, hold WNS 26.4 ps (SS) -13.1 ps (FF), 63 setup and 219 hold endpoints, 0 slew and 0 capacitance violations
+    u_cur_census/u_macro/wd_in[101] (fakeram_256x128)  321.25  308.19  -13.06 (VIOLATED)
+    u_flow_a/u_macro/wd_in[27] (fakeram_256x128)  366.48  354.43  -12.05 (VIOLATED)
+
+The SRAMs' clock now arrives later at FF, so the pass changes the
+tree's balance as well as its transitions. Holding each repaired net's
+arrival, or repairing the clock in the tree stage where hold buffers
+are cheap, would spare the reroute most of its new cells.
 
 ECO clock pass
 ==============
