@@ -244,7 +244,8 @@ them::
     u_cur_census/u_macro/wd_in[101] (fakeram_256x128)  321.25  308.19  -13.06 (VIOLATED)
     u_flow_a/u_macro/wd_in[27] (fakeram_256x128)  366.48  354.43  -12.05 (VIOLATED)
 
-The SRAMs' clock now arrives later at FF, so the pass changes the
+Either the SRAMs' clock arrives later or their launching registers'
+earlier than before, which was not read apart, so the pass changes the
 tree's balance as well as its transitions. Holding each repaired net's
 arrival, or repairing the clock in the tree stage where hold buffers
 are cheap, would spare the reroute most of its new cells.
