@@ -40,8 +40,10 @@ repaired 50 data pins and 7 clock nets over their limits on the
 extracted wires (clock worst 56.7 ps at SS before the pass). The ECO's
 reroute stopped in its third pass on a pin without an access point
 (DRT-1231), after two passes of about an hour each that left 24
-violations, and it is to be run again from the cleared database. No
-figure of this table is R15's unless its row says so.
+violations, and it is to be run again from the cleared database. The
+clock pass also shifted the tree's balance (219 hold misses at FF, 63
+setup misses), so most of the 285 cells that the ECO added are hold
+buffers. No figure of this table is R15's unless its row says so.
 Run R14, on the RTL of f69cb16, was stopped after its ECO repair, since
 its RTL has the STATUS fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
