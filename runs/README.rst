@@ -254,6 +254,7 @@ C25    c846a88  .ci/run on a clean clone         9 passed, 0 failed, 15.0 minute
 C26    0cfc231  .ci/run on a clean clone         9 passed, 0 failed, 37.0 minutes beside R14           ``r14_route.rst``
 C27    821db1c  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R15           ``r15_route.rst``
 C28    f5f18fd  .ci/run on a clean clone         9 passed, 0 failed, 39.4 minutes beside R15           ``r15_route.rst``
+C29    e855dd9  .ci/run on a clean clone         9 passed, 0 failed, 37.9 minutes beside an ECO trial  ``r15_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``
