@@ -15,125 +15,125 @@ estimates.
 
 The following table gives the flow runs.
 
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
-Run  Commit   Stage reached        WNS (ps)  TNS (ps)   Hold  Overflow  DRC       Area (um2)           Record
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
-S1   2ee8209  synthesis            n/a       n/a        n/a   n/a       n/a       16,299 cells         ``s1_synth.rst``
-P1   2ee8209  global placement     -48.7     -774.9     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
-P1   2ee8209  detailed placement   -41.6     -552.4     n/a   n/a       n/a       65,136 core          ``p1_place.rst``
-S2   2b14d34  synthesis            n/a       n/a        n/a   n/a       n/a       16,420 cells         ``p2_place.rst``
-P2   2b14d34  global placement     +2.3      0          n/a   n/a       n/a       65,287 core          ``p2_place.rst``
-P2   2b14d34  detailed placement   +3.2      0          n/a   n/a       n/a       65,287 core          ``p2_place.rst``
-S3   db48349  synthesis            n/a       n/a        n/a   n/a       n/a       16,469 cells         ``r1_route.rst``
-R1   d851cfe  global placement     -34.8     -2,695.4   n/a   n/a       n/a       65,450 core          ``r1_route.rst``
-R1   d851cfe  detailed placement   -35.4     -149.6     n/a   n/a       n/a       65,450 core          ``r1_route.rst``
-R1   1beb40e  clock tree           -9.9      -9.9       -111  n/a       n/a       21,814 cells         ``r1_route.rst``
-R1   1beb40e  global route 1       n/a       n/a        n/a   7,608     n/a       stopped              ``r1_route.rst``
-R1   2fb40b3  global route 2       n/a       n/a        n/a   9,131     n/a       stopped              ``r1_route.rst``
-R1   2f2df5d  global route 3       n/a       n/a        n/a   0         n/a       stopped in repair    ``r1_route.rst``
-R1   054b549  global route 4       -980.3    -39,935.5  -220  0         n/a       1,315,183 um wire    ``r1_route.rst``
-R1   054b549  detailed route       n/a       n/a        n/a   n/a       37k       stopped at 80%       ``r1_route.rst``
-R2   59c9fc4  global placement     -37.5     -8,141.4   n/a   n/a       n/a       65,450 core          ``r2_route.rst``
-R2   59c9fc4  detailed placement   -30.0     -33.2      n/a   n/a       n/a       65,450 core          ``r2_route.rst``
-R2   ba129da  clock tree           -0.3      -0.3       -148  n/a       n/a       22,002 um2 cells     ``r2_route.rst``
-R2   c996bd1  second hold pass     -0.4      -0.7       0.0   n/a       n/a       +1.3% cell area      ``r2_route.rst``
-R2   c996bd1  global route         -899.4    -27,416.7  -108  0         n/a       1,380,021 um wire    ``r2_route.rst``
-R2   f479f5e  detailed route 0     n/a       n/a        n/a   n/a       61k       1,109,875 um wire    ``r2_route.rst``
-R2   f479f5e  detailed route 1     n/a       n/a        n/a   n/a       n/a       stopped              ``r2_route.rst``
-R3   a6e530e  global route         -527.4    -44,068.8  -222  0         n/a       1,421,673 um wire    ``r3_route.rst``
-R3   a6e530e  detailed route 0     n/a       n/a        n/a   n/a       39k       1,137,045 um wire    ``r3_route.rst``
-R3   a6e530e  detailed route 2     n/a       n/a        n/a   n/a       2,529     1,131,842 um wire    ``r3_route.rst``
-R3   d6ffc07  sign-off, extracted  -633.1    -47,760    -191  n/a       11 rules  47.0% of free core   ``r3_route.rst``
-R4   73bdcfb  global placement     -73.5     -8,013.3   n/a   n/a       n/a       65,450 core          ``r3_route.rst``
-R4   73bdcfb  detailed placement   -18.8     -34.8      n/a   n/a       n/a       65,450 core          ``r3_route.rst``
-R4   73bdcfb  clock tree           0.0       0.0        -68   n/a       n/a       18,712 hold buffers  ``r3_route.rst``
-R4   73bdcfb  second hold pass     0.0       0.0        0.0   n/a       n/a       22,289 um2 cells     ``r3_route.rst``
-R4   73bdcfb  global route         -117.1    -1,809.9   -36   0         n/a       1,232,602 um wire    ``r3_route.rst``
-R4   8bb83de  detailed route 0     n/a       n/a        n/a   n/a       33k       978,375 um wire      ``r4_route.rst``
-R4   8bb83de  detailed route 2     n/a       n/a        n/a   n/a       1,854     973,874 um wire      ``r4_route.rst``
-R4   8bb83de  sign-off, extracted  -78.6     -322       -10   n/a       7 rules   46.5% of free core   ``r4_route.rst``
-R5   f0f3384  global placement     -162.3    -852.9     n/a   n/a       n/a       65,450 core          ``r5_route.rst``
-R5   f0f3384  detailed placement   -25.4     -97.7      n/a   n/a       n/a       65,450 core          ``r5_route.rst``
-R5   f0f3384  clock tree           -0.5      -0.5       0.0   n/a       n/a       9,066 hold buffers   ``r5_route.rst``
-R5   f0f3384  global route         -26.7     -2,053.5   -29   0         n/a       1,209,455 um wire    ``r5_route.rst``
-R5   f0f3384  detailed route 2     n/a       n/a        n/a   n/a       1,884     964,430 um wire      ``r5_route.rst``
-R5   f0f3384  ECO extracted        +4.0      0          -18   n/a       n/a       202 slew pins        ``r5_route.rst``
-R5   f0f3384  ECO route 0, half    n/a       n/a        n/a   n/a       2.48M     stopped              ``r5_route.rst``
-R6a  ac20c52  ECO route 0, 30%     n/a       n/a        n/a   n/a       1.56M     stopped              ``r6_eco.rst``
-R6b  ac20c52  ECO route 0, 30%     n/a       n/a        n/a   n/a       1.57M     stopped              ``r6_eco.rst``
-R6c  fa0f88e  ECO route 0          +4.0      0          -2    n/a       1,527     964,466 um wire      ``r6_eco.rst``
-R6c  fa0f88e  final stage          n/a       n/a        n/a   n/a       n/a       grid check failed    ``r6_eco.rst``
-R7   5686050  ECO repair           +4.0      0          -10   n/a       n/a       placement failed     ``r6_eco.rst``
-R8   b4cc8aa  ECO route 0          +4.0      0          -2    n/a       1,527     964,466 um wire      ``r6_eco.rst``
-R8   b3d7be2  sign-off, extracted  +4.0      0          +1.2  n/a       4 rules   44.8% of free core   ``r8_signoff.rst``
-R9a  b3d7be2  ECO repair           -14.2     -41.9      +0.3  n/a       n/a       314 cells changed    ``r9_eco.rst``
-R9b  e53071c  ECO repair           +4.0      0          +0.3  n/a       n/a       51 slew pins         ``r9_eco.rst``
-R9b  e53071c  ECO route 0          +4.0      0          -2.5  n/a       2,598     964,344 um wire      ``r9_eco.rst``
-R9c  a4e547f  ECO route 1          n/a       n/a        n/a   n/a       1,490     stopped in pass 2    ``r9_eco.rst``
-R10  69f9d84  global route         n/a       n/a        n/a   0         n/a       1,209,455 um wire    ``r10_signoff.rst``
-R10  69f9d84  detailed route 2     n/a       n/a        n/a   n/a       1,884     1 h 50 min           ``r10_signoff.rst``
-R10  69f9d84  ECO route 0          n/a       n/a        n/a   n/a       1,527     42 min               ``r10_signoff.rst``
-R10  69f9d84  sign-off, extracted  met       0          met   n/a       4 rules   44.8% of free core   ``r10_signoff.rst``
-R11  c28d087  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r11_route.rst``
-R11  e6e0b17  clock tree           0.0       0.0        0.0   n/a       n/a       9,700 hold buffers   ``r11_route.rst``
-R11  e6e0b17  global route         -0.3      -0.3       +9.5  0         n/a       1,215,230 um wire    ``r11_route.rst``
-R11  e6e0b17  detailed route 0     n/a       n/a        n/a   n/a       33k       974,194 um wire      ``r11_route.rst``
-R11  e6e0b17  detailed route 6     n/a       n/a        n/a   n/a       0         970,054 um wire      ``r11_route.rst``
-R11  e3701d2  ECO extracted        +7.3      0          -0.2  n/a       n/a       89 slew pins         ``r11_route.rst``
-R11  e2a5eb1  ECO route 3          +7.2      0          -0.2  n/a       0         51 slew pins         ``r11_route.rst``
-R11  e2a5eb1  sign-off, extracted  +7.2      0          +8.9  n/a       0 rules   45.2% of free core   ``r11_route.rst``
-L1   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       5         412 trunk pieces     ``clock_layer_trials.rst``
-L2   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       176       407 trunk pieces     ``clock_layer_trials.rst``
-L3   e6e0b17  guides read          n/a       n/a        n/a   n/a       n/a       stopped, DRT-0229    ``clock_layer_trials.rst``
-L4   e6e0b17  guides read          n/a       n/a        n/a   n/a       n/a       stopped, DRT-0218    ``clock_layer_trials.rst``
-L5   e6e0b17  trunk pass 1         n/a       n/a        n/a   n/a       12        stopped, signal 11   ``clock_layer_trials.rst``
-L6   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       12        158 trunk pieces     ``clock_layer_trials.rst``
-L7   e6e0b17  detailed route 1     n/a       n/a        n/a   n/a       219       158 trunk pieces     ``clock_layer_trials.rst``
-T1   30d50ce  global route trial   +0.5      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
-T1   30d50ce  global route         -1.3      -2.4       +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
-T1   5080489  global route trial   +5.1      0          +9.5  n/a       n/a       0 data slew pins     ``slew_trials.rst``
-T1   5080489  global route         +4.8      0          +9.5  0         n/a       0 data slew pins     ``slew_trials.rst``
-T2   7c2fc4c  ECO trial            +3.6      0          +0.9  n/a       n/a       0 data slew pins     ``slew_trials.rst``
-R12  9b05802  clock tree trial     -0.1      -0.1       0.0   n/a       n/a       11,746 hold buffers  ``r12_route.rst``
-R12  63acf6d  clock tree           -0.2      -0.2       0.0   n/a       n/a       9,594 hold buffers   ``r12_route.rst``
-R12  63acf6d  global route         0.0       0.0        +9.4  0         n/a       1,211,364 um wire    ``r12_route.rst``
-R12  63acf6d  detailed route 0     n/a       n/a        n/a   n/a       33k       n/a                  ``r12_route.rst``
-R12  63acf6d  detailed route 6     n/a       n/a        n/a   n/a       0         967,223 um wire      ``r12_route.rst``
-R12  a1cb007  ECO extracted        +12.0     0          +1.6  n/a       n/a       219 slew pins        ``r12_route.rst``
-R12  a1cb007  ECO route 5          +6.6      0          +1.5  n/a       0         48 slew pins         ``r12_route.rst``
-R12  570c874  sign-off, extracted  +6.6      0          +9.0  n/a       0 rules   45.3% of free core   ``r12_route.rst``
-R13  351fbd3  clock tree trial     -0.2      -0.2       0.0   n/a       n/a       8,675 hold buffers   ``r13_route.rst``
-R13  351fbd3  global route trial   +4.1      0          +7.4  0         n/a       10 slew pins         ``r13_route.rst``
-R13a 351fbd3  global route         n/a       n/a        n/a   n/a       n/a       stopped              ``r13_route.rst``
-R13  80cbcd5  clock tree trial     0.0       0.0        0.0   n/a       n/a       8,758 hold buffers   ``r13_route.rst``
-R13  80cbcd5  global route trial   +4.5      0          +9.7  0         n/a       1 slew pin           ``r13_route.rst``
-R13  80cbcd5  clock tree           0.0       0.0        0.0   n/a       n/a       8,758 hold buffers   ``r13_route.rst``
-R13  80cbcd5  global route         +4.5      0          +9.7  0         n/a       1,210,143 um wire    ``r13_route.rst``
-R13  80cbcd5  detailed route 6     n/a       n/a        n/a   n/a       0         966,371 um wire      ``r13_route.rst``
-R13  80cbcd5  ECO extracted        +10.4     0          +1.4  n/a       n/a       63 slew pins         ``r13_route.rst``
-R13  80cbcd5  ECO route 3          +10.7     0          +1.4  n/a       0         2 slew pins          ``r13_route.rst``
-R13  80cbcd5  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   45.2% of free core   ``r13_route.rst``
-R13  bd0b739  sign-off, extracted  +10.7     0          +8.1  n/a       0 rules   SIGNOFF OPEN         ``r13_route.rst``
-S4   0cfc231  synthesis            n/a       n/a        n/a   n/a       n/a       120,410 cells        ``r14_route.rst``
-R14  0cfc231  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r14_route.rst``
-R14a 0cfc231  clock tree trial     n/a       n/a        n/a   n/a       n/a       stopped, 102.9 ps    ``r14_route.rst``
-R14b 0cfc231  clock tree trial     n/a       n/a        n/a   n/a       n/a       stopped, 123.6 ps    ``r14_route.rst``
-R14  0cfc231  clock tree           0.0       0.0        0.0   n/a       n/a       10,146 hold buffers  ``r14_route.rst``
-R14  0cfc231  global route         +5.0      0          +10.0 0         n/a       1,233,873 um wire    ``r14_route.rst``
-R14  0cfc231  detailed route 7     n/a       n/a        n/a   n/a       0         985,538 um wire      ``r14_route.rst``
-R14  0cfc231  ECO extracted        -3.6      -4.3       +0.6  n/a       n/a       72 slew pins         ``r14_route.rst``
-R14  0cfc231  ECO repair           +0.4      0          +0.6  n/a       n/a       1 slew pin           ``r14_route.rst``
-S5   b0994d4  synthesis            n/a       n/a        n/a   n/a       n/a       119,905 cells        ``r15_route.rst``
-R15  b0994d4  detailed placement   0.0       0.0        n/a   n/a       n/a       65,450 core          ``r15_route.rst``
-R15  d618075  clock tree           0.0       0.0        0.0   n/a       n/a       7,677 hold buffers   ``r15_route.rst``
-R15  293dfed  global route         n/a       n/a        n/a   0         n/a       stopped, EST-0104    ``r15_route.rst``
-R15  286e3d3  clock tree, last     -11.1     -31.4      0.0   n/a       n/a       572 hold buffers     ``r15_route.rst``
-R15  286e3d3  global route         0.0       0.0        0.0   0         n/a       1,223,440 um wire    ``r15_route.rst``
-R15  286e3d3  detailed route 6     n/a       n/a        n/a   n/a       0         976,707 um wire      ``r15_route.rst``
-R15  dbf600a  ECO extracted        +4.5      0          +0.8  n/a       n/a       50 slew pins         ``r15_route.rst``
-R15  dbf600a  ECO repair           0.0       0          0.0   n/a       n/a       342 cells changed    ``r15_route.rst``
-R15  dbf600a  ECO route 1          n/a       n/a        n/a   n/a       24        stopped, DRT-1231    ``r15_route.rst``
-===  =======  ===================  ========  =========  ====  ========  ========  ===================  ===========================
+====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
+Run   Commit   Stage reached        WNS (ps)  TNS (ps)   Hold   Overflow  DRC       Area (um2)           Record
+====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
+S1    2ee8209  synthesis            n/a       n/a        n/a    n/a       n/a       16,299 cells         ``s1_synth.rst``
+P1    2ee8209  global placement     -48.7     -774.9     n/a    n/a       n/a       65,136 core          ``p1_place.rst``
+P1    2ee8209  detailed placement   -41.6     -552.4     n/a    n/a       n/a       65,136 core          ``p1_place.rst``
+S2    2b14d34  synthesis            n/a       n/a        n/a    n/a       n/a       16,420 cells         ``p2_place.rst``
+P2    2b14d34  global placement     +2.3      0          n/a    n/a       n/a       65,287 core          ``p2_place.rst``
+P2    2b14d34  detailed placement   +3.2      0          n/a    n/a       n/a       65,287 core          ``p2_place.rst``
+S3    db48349  synthesis            n/a       n/a        n/a    n/a       n/a       16,469 cells         ``r1_route.rst``
+R1    d851cfe  global placement     -34.8     -2,695.4   n/a    n/a       n/a       65,450 core          ``r1_route.rst``
+R1    d851cfe  detailed placement   -35.4     -149.6     n/a    n/a       n/a       65,450 core          ``r1_route.rst``
+R1    1beb40e  clock tree           -9.9      -9.9       -111   n/a       n/a       21,814 cells         ``r1_route.rst``
+R1    1beb40e  global route 1       n/a       n/a        n/a    7,608     n/a       stopped              ``r1_route.rst``
+R1    2fb40b3  global route 2       n/a       n/a        n/a    9,131     n/a       stopped              ``r1_route.rst``
+R1    2f2df5d  global route 3       n/a       n/a        n/a    0         n/a       stopped in repair    ``r1_route.rst``
+R1    054b549  global route 4       -980.3    -39,935.5  -220   0         n/a       1,315,183 um wire    ``r1_route.rst``
+R1    054b549  detailed route       n/a       n/a        n/a    n/a       37k       stopped at 80%       ``r1_route.rst``
+R2    59c9fc4  global placement     -37.5     -8,141.4   n/a    n/a       n/a       65,450 core          ``r2_route.rst``
+R2    59c9fc4  detailed placement   -30.0     -33.2      n/a    n/a       n/a       65,450 core          ``r2_route.rst``
+R2    ba129da  clock tree           -0.3      -0.3       -148   n/a       n/a       22,002 um2 cells     ``r2_route.rst``
+R2    c996bd1  second hold pass     -0.4      -0.7       0.0    n/a       n/a       +1.3% cell area      ``r2_route.rst``
+R2    c996bd1  global route         -899.4    -27,416.7  -108   0         n/a       1,380,021 um wire    ``r2_route.rst``
+R2    f479f5e  detailed route 0     n/a       n/a        n/a    n/a       61k       1,109,875 um wire    ``r2_route.rst``
+R2    f479f5e  detailed route 1     n/a       n/a        n/a    n/a       n/a       stopped              ``r2_route.rst``
+R3    a6e530e  global route         -527.4    -44,068.8  -222   0         n/a       1,421,673 um wire    ``r3_route.rst``
+R3    a6e530e  detailed route 0     n/a       n/a        n/a    n/a       39k       1,137,045 um wire    ``r3_route.rst``
+R3    a6e530e  detailed route 2     n/a       n/a        n/a    n/a       2,529     1,131,842 um wire    ``r3_route.rst``
+R3    d6ffc07  sign-off, extracted  -633.1    -47,760    -191   n/a       11 rules  47.0% of free core   ``r3_route.rst``
+R4    73bdcfb  global placement     -73.5     -8,013.3   n/a    n/a       n/a       65,450 core          ``r3_route.rst``
+R4    73bdcfb  detailed placement   -18.8     -34.8      n/a    n/a       n/a       65,450 core          ``r3_route.rst``
+R4    73bdcfb  clock tree           0.0       0.0        -68    n/a       n/a       18,712 hold buffers  ``r3_route.rst``
+R4    73bdcfb  second hold pass     0.0       0.0        0.0    n/a       n/a       22,289 um2 cells     ``r3_route.rst``
+R4    73bdcfb  global route         -117.1    -1,809.9   -36    0         n/a       1,232,602 um wire    ``r3_route.rst``
+R4    8bb83de  detailed route 0     n/a       n/a        n/a    n/a       33k       978,375 um wire      ``r4_route.rst``
+R4    8bb83de  detailed route 2     n/a       n/a        n/a    n/a       1,854     973,874 um wire      ``r4_route.rst``
+R4    8bb83de  sign-off, extracted  -78.6     -322       -10    n/a       7 rules   46.5% of free core   ``r4_route.rst``
+R5    f0f3384  global placement     -162.3    -852.9     n/a    n/a       n/a       65,450 core          ``r5_route.rst``
+R5    f0f3384  detailed placement   -25.4     -97.7      n/a    n/a       n/a       65,450 core          ``r5_route.rst``
+R5    f0f3384  clock tree           -0.5      -0.5       0.0    n/a       n/a       9,066 hold buffers   ``r5_route.rst``
+R5    f0f3384  global route         -26.7     -2,053.5   -29    0         n/a       1,209,455 um wire    ``r5_route.rst``
+R5    f0f3384  detailed route 2     n/a       n/a        n/a    n/a       1,884     964,430 um wire      ``r5_route.rst``
+R5    f0f3384  ECO extracted        +4.0      0          -18    n/a       n/a       202 slew pins        ``r5_route.rst``
+R5    f0f3384  ECO route 0, half    n/a       n/a        n/a    n/a       2.48M     stopped              ``r5_route.rst``
+R6a   ac20c52  ECO route 0, 30%     n/a       n/a        n/a    n/a       1.56M     stopped              ``r6_eco.rst``
+R6b   ac20c52  ECO route 0, 30%     n/a       n/a        n/a    n/a       1.57M     stopped              ``r6_eco.rst``
+R6c   fa0f88e  ECO route 0          +4.0      0          -2     n/a       1,527     964,466 um wire      ``r6_eco.rst``
+R6c   fa0f88e  final stage          n/a       n/a        n/a    n/a       n/a       grid check failed    ``r6_eco.rst``
+R7    5686050  ECO repair           +4.0      0          -10    n/a       n/a       placement failed     ``r6_eco.rst``
+R8    b4cc8aa  ECO route 0          +4.0      0          -2     n/a       1,527     964,466 um wire      ``r6_eco.rst``
+R8    b3d7be2  sign-off, extracted  +4.0      0          +1.2   n/a       4 rules   44.8% of free core   ``r8_signoff.rst``
+R9a   b3d7be2  ECO repair           -14.2     -41.9      +0.3   n/a       n/a       314 cells changed    ``r9_eco.rst``
+R9b   e53071c  ECO repair           +4.0      0          +0.3   n/a       n/a       51 slew pins         ``r9_eco.rst``
+R9b   e53071c  ECO route 0          +4.0      0          -2.5   n/a       2,598     964,344 um wire      ``r9_eco.rst``
+R9c   a4e547f  ECO route 1          n/a       n/a        n/a    n/a       1,490     stopped in pass 2    ``r9_eco.rst``
+R10   69f9d84  global route         n/a       n/a        n/a    0         n/a       1,209,455 um wire    ``r10_signoff.rst``
+R10   69f9d84  detailed route 2     n/a       n/a        n/a    n/a       1,884     1 h 50 min           ``r10_signoff.rst``
+R10   69f9d84  ECO route 0          n/a       n/a        n/a    n/a       1,527     42 min               ``r10_signoff.rst``
+R10   69f9d84  sign-off, extracted  met       0          met    n/a       4 rules   44.8% of free core   ``r10_signoff.rst``
+R11   c28d087  detailed placement   0.0       0.0        n/a    n/a       n/a       65,450 core          ``r11_route.rst``
+R11   e6e0b17  clock tree           0.0       0.0        0.0    n/a       n/a       9,700 hold buffers   ``r11_route.rst``
+R11   e6e0b17  global route         -0.3      -0.3       +9.5   0         n/a       1,215,230 um wire    ``r11_route.rst``
+R11   e6e0b17  detailed route 0     n/a       n/a        n/a    n/a       33k       974,194 um wire      ``r11_route.rst``
+R11   e6e0b17  detailed route 6     n/a       n/a        n/a    n/a       0         970,054 um wire      ``r11_route.rst``
+R11   e3701d2  ECO extracted        +7.3      0          -0.2   n/a       n/a       89 slew pins         ``r11_route.rst``
+R11   e2a5eb1  ECO route 3          +7.2      0          -0.2   n/a       0         51 slew pins         ``r11_route.rst``
+R11   e2a5eb1  sign-off, extracted  +7.2      0          +8.9   n/a       0 rules   45.2% of free core   ``r11_route.rst``
+L1    e6e0b17  detailed route 1     n/a       n/a        n/a    n/a       5         412 trunk pieces     ``clock_layer_trials.rst``
+L2    e6e0b17  detailed route 1     n/a       n/a        n/a    n/a       176       407 trunk pieces     ``clock_layer_trials.rst``
+L3    e6e0b17  guides read          n/a       n/a        n/a    n/a       n/a       stopped, DRT-0229    ``clock_layer_trials.rst``
+L4    e6e0b17  guides read          n/a       n/a        n/a    n/a       n/a       stopped, DRT-0218    ``clock_layer_trials.rst``
+L5    e6e0b17  trunk pass 1         n/a       n/a        n/a    n/a       12        stopped, signal 11   ``clock_layer_trials.rst``
+L6    e6e0b17  detailed route 1     n/a       n/a        n/a    n/a       12        158 trunk pieces     ``clock_layer_trials.rst``
+L7    e6e0b17  detailed route 1     n/a       n/a        n/a    n/a       219       158 trunk pieces     ``clock_layer_trials.rst``
+T1    30d50ce  global route trial   +0.5      0          +9.5   n/a       n/a       0 data slew pins     ``slew_trials.rst``
+T1    30d50ce  global route         -1.3      -2.4       +9.5   0         n/a       0 data slew pins     ``slew_trials.rst``
+T1    5080489  global route trial   +5.1      0          +9.5   n/a       n/a       0 data slew pins     ``slew_trials.rst``
+T1    5080489  global route         +4.8      0          +9.5   0         n/a       0 data slew pins     ``slew_trials.rst``
+T2    7c2fc4c  ECO trial            +3.6      0          +0.9   n/a       n/a       0 data slew pins     ``slew_trials.rst``
+R12   9b05802  clock tree trial     -0.1      -0.1       0.0    n/a       n/a       11,746 hold buffers  ``r12_route.rst``
+R12   63acf6d  clock tree           -0.2      -0.2       0.0    n/a       n/a       9,594 hold buffers   ``r12_route.rst``
+R12   63acf6d  global route         0.0       0.0        +9.4   0         n/a       1,211,364 um wire    ``r12_route.rst``
+R12   63acf6d  detailed route 0     n/a       n/a        n/a    n/a       33k       n/a                  ``r12_route.rst``
+R12   63acf6d  detailed route 6     n/a       n/a        n/a    n/a       0         967,223 um wire      ``r12_route.rst``
+R12   a1cb007  ECO extracted        +12.0     0          +1.6   n/a       n/a       219 slew pins        ``r12_route.rst``
+R12   a1cb007  ECO route 5          +6.6      0          +1.5   n/a       0         48 slew pins         ``r12_route.rst``
+R12   570c874  sign-off, extracted  +6.6      0          +9.0   n/a       0 rules   45.3% of free core   ``r12_route.rst``
+R13   351fbd3  clock tree trial     -0.2      -0.2       0.0    n/a       n/a       8,675 hold buffers   ``r13_route.rst``
+R13   351fbd3  global route trial   +4.1      0          +7.4   0         n/a       10 slew pins         ``r13_route.rst``
+R13a  351fbd3  global route         n/a       n/a        n/a    n/a       n/a       stopped              ``r13_route.rst``
+R13   80cbcd5  clock tree trial     0.0       0.0        0.0    n/a       n/a       8,758 hold buffers   ``r13_route.rst``
+R13   80cbcd5  global route trial   +4.5      0          +9.7   0         n/a       1 slew pin           ``r13_route.rst``
+R13   80cbcd5  clock tree           0.0       0.0        0.0    n/a       n/a       8,758 hold buffers   ``r13_route.rst``
+R13   80cbcd5  global route         +4.5      0          +9.7   0         n/a       1,210,143 um wire    ``r13_route.rst``
+R13   80cbcd5  detailed route 6     n/a       n/a        n/a    n/a       0         966,371 um wire      ``r13_route.rst``
+R13   80cbcd5  ECO extracted        +10.4     0          +1.4   n/a       n/a       63 slew pins         ``r13_route.rst``
+R13   80cbcd5  ECO route 3          +10.7     0          +1.4   n/a       0         2 slew pins          ``r13_route.rst``
+R13   80cbcd5  sign-off, extracted  +10.7     0          +8.1   n/a       0 rules   45.2% of free core   ``r13_route.rst``
+R13   bd0b739  sign-off, extracted  +10.7     0          +8.1   n/a       0 rules   SIGNOFF OPEN         ``r13_route.rst``
+S4    0cfc231  synthesis            n/a       n/a        n/a    n/a       n/a       120,410 cells        ``r14_route.rst``
+R14   0cfc231  detailed placement   0.0       0.0        n/a    n/a       n/a       65,450 core          ``r14_route.rst``
+R14a  0cfc231  clock tree trial     n/a       n/a        n/a    n/a       n/a       stopped, 102.9 ps    ``r14_route.rst``
+R14b  0cfc231  clock tree trial     n/a       n/a        n/a    n/a       n/a       stopped, 123.6 ps    ``r14_route.rst``
+R14   0cfc231  clock tree           0.0       0.0        0.0    n/a       n/a       10,146 hold buffers  ``r14_route.rst``
+R14   0cfc231  global route         +5.0      0          +10.0  0         n/a       1,233,873 um wire    ``r14_route.rst``
+R14   0cfc231  detailed route 7     n/a       n/a        n/a    n/a       0         985,538 um wire      ``r14_route.rst``
+R14   0cfc231  ECO extracted        -3.6      -4.3       +0.6   n/a       n/a       72 slew pins         ``r14_route.rst``
+R14   0cfc231  ECO repair           +0.4      0          +0.6   n/a       n/a       1 slew pin           ``r14_route.rst``
+S5    b0994d4  synthesis            n/a       n/a        n/a    n/a       n/a       119,905 cells        ``r15_route.rst``
+R15   b0994d4  detailed placement   0.0       0.0        n/a    n/a       n/a       65,450 core          ``r15_route.rst``
+R15   d618075  clock tree           0.0       0.0        0.0    n/a       n/a       7,677 hold buffers   ``r15_route.rst``
+R15   293dfed  global route         n/a       n/a        n/a    0         n/a       stopped, EST-0104    ``r15_route.rst``
+R15   286e3d3  clock tree, last     -11.1     -31.4      0.0    n/a       n/a       572 hold buffers     ``r15_route.rst``
+R15   286e3d3  global route         0.0       0.0        0.0    0         n/a       1,223,440 um wire    ``r15_route.rst``
+R15   286e3d3  detailed route 6     n/a       n/a        n/a    n/a       0         976,707 um wire      ``r15_route.rst``
+R15   dbf600a  ECO extracted        +4.5      0          +0.8   n/a       n/a       50 slew pins         ``r15_route.rst``
+R15   dbf600a  ECO repair           0.0       0          0.0    n/a       n/a       342 cells changed    ``r15_route.rst``
+R15   dbf600a  ECO route 1          n/a       n/a        n/a    n/a       24        stopped, DRT-1231    ``r15_route.rst``
+====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
 clocks are propagated, setup is read at SS and hold at FF, with placement

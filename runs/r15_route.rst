@@ -170,6 +170,42 @@ buffer inputs (R14: three)::
     wire85418/A                            75.00   80.04   -5.04 (VIOLATED)
     clkbuf_raise_21185663/A                75.00   79.14   -4.14 (VIOLATED)
 
+ECO clock pass
+==============
+
+A trial session on the tree database read the root net
+``clknet_0_clk_root_regs`` at 63.4 to 64.1 ps on its six loads, all
+58 um from the driver. ``insert_buffer`` with a BUFx24 halfway to them
+brought them to 35.7 to 36.3 ps in the same session, and
+``flow/clock_slew.py`` on the database that it wrote read the same
+36.3 ps. A buffer that the resizer's own command inserts therefore
+reads alike in both sessions, while the cut of the tree stage, which
+connects its copy in the database alone, does not. That the estimator
+misses the nets of such a cut is the likely cause of the difference,
+and it was not traced further.
+
+Commit dbf600a gives the ECO a clock pass of its own
+(``flow/eco_clock.tcl``). It sizes drivers as before and puts a repeater
+halfway between a driver at its largest size and the centre of the
+loads over the target. With the detailed-routing source of parasitics
+the insertion crashed in the global router (``addDirtyNet``), and after
+an incremental global route had been started it crashed in the
+detailed placer (``legalCellPos``), so the pass estimates the nets it
+changes from placement and keeps the extracted parasitics for the rest.
+The ECO step of that commit ran on R14's detailed-routed database and
+its extracted parasitics, in a build folder of its own, at 2 threads::
+
+    ECO slew: setup WNS -27.5 ps (SS), TNS -99.0 ps, hold WNS 20.3 ps (SS) 0.6 ps (FF), 5 setup and 0 hold endpoints, 1 slew and 0 capacitance violations
+    ECO clock round 1: 6 nets over 44.0 ps, worst 92.6 ps, 1 drivers resized, 5 repeaters
+    ECO clock round 2: 1 nets over 44.0 ps, worst 47.4 ps, 0 drivers resized, 1 repeaters
+    ECO clock round 3: 0 nets over 44.0 ps, worst 43.6 ps, 0 drivers resized, 0 repeaters
+    ECO setup: setup WNS 0.4 ps (SS), TNS 0.0 ps, hold WNS 10.8 ps (SS) -10.4 ps (FF), 0 setup and 12 hold endpoints, 0 slew and 0 capacitance violations
+    ECO repaired: setup WNS 0.4 ps (SS), TNS 0.0 ps, hold WNS 24.2 ps (SS) 0.2 ps (FF), 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
+
+The six repeaters moved 12 hold endpoints at FF below zero, and the
+hold repair took them back. The trial's figures rest on placement
+estimates for the new nets, and its reroute was not run.
+
 Detailed route
 ==============
 
@@ -249,42 +285,6 @@ earlier than before, which was not read apart, so the pass changes the
 tree's balance as well as its transitions. Holding each repaired net's
 arrival, or repairing the clock in the tree stage where hold buffers
 are cheap, would spare the reroute most of its new cells.
-
-ECO clock pass
-==============
-
-A trial session on the tree database read the root net
-``clknet_0_clk_root_regs`` at 63.4 to 64.1 ps on its six loads, all
-58 um from the driver. ``insert_buffer`` with a BUFx24 halfway to them
-brought them to 35.7 to 36.3 ps in the same session, and
-``flow/clock_slew.py`` on the database that it wrote read the same
-36.3 ps. A buffer that the resizer's own command inserts therefore
-reads alike in both sessions, while the cut of the tree stage, which
-connects its copy in the database alone, does not. That the estimator
-misses the nets of such a cut is the likely cause of the difference,
-and it was not traced further.
-
-Commit dbf600a gives the ECO a clock pass of its own
-(``flow/eco_clock.tcl``). It sizes drivers as before and puts a repeater
-halfway between a driver at its largest size and the centre of the
-loads over the target. With the detailed-routing source of parasitics
-the insertion crashed in the global router (``addDirtyNet``), and after
-an incremental global route had been started it crashed in the
-detailed placer (``legalCellPos``), so the pass estimates the nets it
-changes from placement and keeps the extracted parasitics for the rest.
-The ECO step of that commit ran on R14's detailed-routed database and
-its extracted parasitics, in a build folder of its own, at 2 threads::
-
-    ECO slew: setup WNS -27.5 ps (SS), TNS -99.0 ps, hold WNS 20.3 ps (SS) 0.6 ps (FF), 5 setup and 0 hold endpoints, 1 slew and 0 capacitance violations
-    ECO clock round 1: 6 nets over 44.0 ps, worst 92.6 ps, 1 drivers resized, 5 repeaters
-    ECO clock round 2: 1 nets over 44.0 ps, worst 47.4 ps, 0 drivers resized, 1 repeaters
-    ECO clock round 3: 0 nets over 44.0 ps, worst 43.6 ps, 0 drivers resized, 0 repeaters
-    ECO setup: setup WNS 0.4 ps (SS), TNS 0.0 ps, hold WNS 10.8 ps (SS) -10.4 ps (FF), 0 setup and 12 hold endpoints, 0 slew and 0 capacitance violations
-    ECO repaired: setup WNS 0.4 ps (SS), TNS 0.0 ps, hold WNS 24.2 ps (SS) 0.2 ps (FF), 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violations
-
-The six repeaters moved 12 hold endpoints at FF below zero, and the
-hold repair took them back. The trial's figures rest on placement
-estimates for the new nets, and its reroute was not run.
 
 Not done
 ========
