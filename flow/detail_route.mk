@@ -10,9 +10,7 @@
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # The router runs to its own end, which is a pass with no violation or
-# its last iteration. Its memory grew to a peak of 47.8 GB in runs R2
-# and R10 (8 and 12 threads), so a swap file must back the machine's
-# 47 GB.
+# its last iteration.
 
 # ===============================================================
 # Finishing

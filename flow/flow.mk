@@ -144,15 +144,25 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
 
-# The router peaked at 47.8 GB in run R2, above the machine's memory.
-# Its result is kept under a name of its own, because the fill step
+# The router holds every worker of a batch, up to 1,024 clips of about
+# 28 MB each, until the batch ends. With glibc's sliding mmap threshold
+# the freed clips stay in its heaps and the next batches grow the
+# process further, so the router runs with a fixed threshold, which
+# hands each batch's memory back.
+FLOW_ROUTER_ENV = GLIBC_TUNABLES=glibc.malloc.mmap_threshold=131072
+FLOW_ROUTER_GB  = 40
+
+flow-router-memory = @awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { if (total < $(FLOW_ROUTER_GB) * 1048576) { printf "flow: detailed routing needs $(FLOW_ROUTER_GB) GB of memory and swap, this machine has %d GB\n", total / 1048576; exit 1 } }' /proc/meminfo
+
+# The result is kept under a name of its own, because the fill step
 # reads 5_2_route.odb and that name goes to the ECO's result.
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_STAMPS)/drt.sha
-	@awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { if (total < 64 * 1048576) { printf "flow: detailed routing needs 64 GB of memory and swap, this machine has %d GB\n", total / 1048576; exit 1 } }' /proc/meminfo
-	$(FLOW_ORFS) do-5_2_route
+	$(flow-router-memory)
+	$(FLOW_ROUTER_ENV) $(FLOW_ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.sha
+	$(flow-router-memory)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	test $(FLOW_RESULTS)/5_2_eco_before.spef -nt $(FLOW_RESULTS)/5_2_drt.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
@@ -160,7 +170,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.sha
 	# A reroute that stops on a pin without an access point (DRT-1231)
 	# clears the nets of the pins it names and is run again, twice at most.
 	for attempt in 1 2 3; do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
+	  $(FLOW_ROUTER_ENV) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
 	  test $(FLOW_RESULTS)/5_2_eco.odb -nt $(FLOW_RESULTS)/5_2_eco_placed.odb && break; \
 	  grep -q 'DRT-1231' $(FLOW_BUILD)/logs/5_2_eco_route.log || exit 1; \
 	  cp $(FLOW_BUILD)/logs/5_2_eco_route.log $(FLOW_BUILD)/logs/5_2_eco_route_$$attempt.log; \
