@@ -144,15 +144,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS) do-5_1_grt
 
-# The router holds every worker of a batch, up to 1,024 clips of about
-# 28 MB each, until the batch ends. With glibc's sliding mmap threshold
-# the freed clips stay in its heaps and the next batches grow the
-# process further, so the router runs with a fixed threshold, which
-# hands each batch's memory back.
-FLOW_ROUTER_ENV = GLIBC_TUNABLES=glibc.malloc.mmap_threshold=131072
-FLOW_ROUTER_GB  = 40
+# The router holds every worker of a batch, up to 1,024 clips, until the
+# batch ends, about 40 GB at full size. It runs on jemalloc, which hands
+# that memory back after each batch, where glibc's heaps keep it and the
+# process grows from batch to batch.
+FLOW_JEMALLOC   = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+FLOW_ROUTER_ENV = LD_PRELOAD=$(FLOW_JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+FLOW_ROUTER_GB  = 45
 
-flow-router-memory = @awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { if (total < $(FLOW_ROUTER_GB) * 1048576) { printf "flow: detailed routing needs $(FLOW_ROUTER_GB) GB of memory and swap, this machine has %d GB\n", total / 1048576; exit 1 } }' /proc/meminfo
+define flow-router-memory
+	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
+	@awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { if (total < $(FLOW_ROUTER_GB) * 1048576) { printf "flow: detailed routing needs $(FLOW_ROUTER_GB) GB of memory and swap, this machine has %d GB\n", total / 1048576; exit 1 } }' /proc/meminfo
+endef
 
 # The result is kept under a name of its own, because the fill step
 # reads 5_2_route.odb and that name goes to the ECO's result.
