@@ -153,10 +153,11 @@ hours. ``SIGNOFF_THREADS`` sets the command's cores, and
 ``SIGNOFF_ARGS`` passes options to it, for example ``--record`` to renew
 ``runs/signoff.csv`` or ``--release``.
 
-Detailed routing peaked at 47.8 GB in R14 and in R2, so
-``make route`` stops unless memory and swap together reach 64 GB. On a
-machine with 47 GB of memory, a swap file of at least 17 GB must be
-enabled before the run. R12 held up to 19 GB in swap.
+The detailed router and the ECO's reroute run on jemalloc (Debian's
+``libjemalloc2``), which returns the memory of each batch of workers
+when the batch ends. R16's detailed route peaked at 43.8 GB at 12
+threads, so ``make detail-route`` and ``make eco`` stop unless
+memory and swap together reach 45 GB.
 
 ``make views`` writes the hand-off views of the routed block to
 ``build/views``, each Liberty model in a session of its own. The

@@ -133,6 +133,11 @@ R15   286e3d3  detailed route 6     n/a       n/a        n/a    n/a       0     
 R15   dbf600a  ECO extracted        +4.5      0          +0.8   n/a       n/a       50 slew pins         ``r15_route.rst``
 R15   dbf600a  ECO repair           0.0       0          0.0    n/a       n/a       342 cells changed    ``r15_route.rst``
 R15   dbf600a  ECO route 1          n/a       n/a        n/a    n/a       24        stopped, DRT-1231    ``r15_route.rst``
+R16   a933c97  global route         0.0       0.0        0.0    0         n/a       1,223,440 um wire    ``r16_route.rst``
+M1    a933c97  detailed route 0     n/a       n/a        n/a    n/a       n/a       stopped, 26.2 GB     ``r16_route.rst``
+M2    a933c97  detailed route 0     n/a       n/a        n/a    n/a       n/a       stopped, 33 GB       ``r16_route.rst``
+M3    e2ccbc7  detailed route 0     n/a       n/a        n/a    n/a       35,128    stopped, 46.2 GB     ``r16_route.rst``
+R16   ea403bd  detailed route 6     n/a       n/a        n/a    n/a       0         976,707 um wire      ``r16_route.rst``
 ====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -211,6 +216,18 @@ EST-0104 in its repair after routing. The tree stage's last step
 second hold pass, whose scripts had not changed, on 1b13ebd, f908e98
 and 286e3d3, and the stage stamp was renewed each time
 (``r15_route.rst``).
+
+Run R16 is ``make`` from an empty build folder on a machine with 47 GB
+of memory, at ``FLOW_CORES=12``, on the RTL of b0994d4. Its stages up
+to the global route ran on a933c97, whose inputs to them equal those of
+ea403bd. M1 and M2 are trials of the detailed route on R16's
+global-route database in build folders of their own, at 4 threads,
+outside make, M1 with the flow of a933c97 and M2 with a fixed glibc
+mmap threshold set by hand; both were stopped in pass 0, M1 by the
+kernel. M3 is the detailed-route stage of e2ccbc7, stopped in its pass
+1, and R16's detailed route is the stage of ea403bd. A 24 GB swap file
+was added during M3's pass 0, and the swap stayed empty through R16's
+detailed route (``r16_route.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5

@@ -29,21 +29,23 @@ for one cycle between a tile's search and its pass 1. Commits f69cb16
 and b0994d4 mend them, and the bench shows each fault on the old RTL
 and passes on the new one (runs F6 and C27).
 
-Run R15 (`runs/r15_route.rst`) rebuilds the block from synthesis on the
-RTL of b0994d4, in the build folder of the main checkout. Its tree
-stage cuts a clock net that its largest driver cannot hold and gives
-half of its loads a copy of the driver, and its ECO (commit dbf600a)
-puts a repeater halfway to the far loads of a clock net that is still
-over 44 ps at SS at its largest driver. At this commit R15's detailed
-route has ended with no violation on 976,707 um, and its ECO has
-repaired 50 data pins and 7 clock nets over their limits on the
-extracted wires (clock worst 56.7 ps at SS before the pass). The ECO's
-reroute stopped in its third pass on a pin without an access point
-(DRT-1231), after two passes of about an hour each that left 24
-violations, and it is to be run again from the cleared database. The
-clock pass also shifted the tree's balance (219 hold misses at FF, 63
-setup misses), so most of the 285 cells that the ECO added are hold
-buffers. No figure of this table is R15's unless its row says so.
+Run R16 (`runs/r16_route.rst`) rebuilds the block from an empty build
+folder on the RTL of b0994d4 with the flow of ea403bd, on a machine of
+47 GB. Up to the global route it gives R15's figures. Its detailed
+router runs on jemalloc and peaked at 43.8 GB, where R15's router on
+glibc ran into swap, and it ended with no violation on 976,707 um in
+1 h 39 min (R15: the same figures in 3 h 00 min). At this commit R16's
+ECO has not completed, so no routed figure after an ECO, no final
+database and no sign-off run of the mended RTL exist yet, and
+`runs/signoff.csv` still holds the figures of R13's sign-off run. R15
+(`runs/r15_route.rst`) built the same stages and stopped in its ECO's
+reroute on a pin without an access point (DRT-1231), which the flow
+clears and routes again. The ECO's clock pass (commit dbf600a) puts a
+repeater halfway to the far loads of a clock net that is still over
+44 ps at SS at its largest driver, and in R15 it shifted the tree's
+balance (219 hold misses at FF), so most of the 285 cells that R15's
+ECO added are hold buffers. No figure of this table is R16's or R15's
+unless its row says so.
 Run R14, on the RTL of f69cb16, was stopped after its ECO repair, since
 its RTL has the STATUS fault (`runs/r14_route.rst`).
 The installed OpenSTA does not apply the SDC's clock-path limit, and the
@@ -126,11 +128,12 @@ figure. The main ones follow.
   plan's trunk is not built, and the specification has not been changed.
 - Thin FF hold: +8.1 ps at FF on sign-off's extraction, and +1.4 ps in
   the flow's own ECO session.
-- The router's memory peaks at 47 to 48 GB in pass 0 at 12 threads, so
-  `make detail-route` and `make eco` need a swap file on this machine.
-  R15's detailed route took 3 h 00 min, and its ECO reroute spent about
-  an hour on each pass although it had only 796 nets to route. A stop on
-  DRT-1231 restarts the reroute from its first pass.
+- The router keeps every worker of a batch, up to 1,024 clips, until the
+  batch ends, so on jemalloc it still peaked at 43.8 GB in R16, which
+  leaves about 3 GB of a 47 GB machine to the rest. R15's ECO
+  reroute, on glibc and in swap, spent about an hour on each pass
+  although it had only 796 nets to route, and a stop on DRT-1231
+  restarts the reroute from its first pass.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
@@ -179,9 +182,11 @@ run (`tests/xprop`), the clock-layer and Vt report (`flow/clock_report.py`),
 the clock pin transition at SS (`flow/clock_slew.py`) and the layout
 figures (`flow/figures.py`). It takes hours and runs
 outside CI. `SIGNOFF_THREADS` sets the command's cores and
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Detailed routing
-peaked at 47.8 GB in run R2, above the machine's 47 GB, so `make route`
-stops unless memory and swap together reach 64 GB.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The detailed router
+keeps every worker of a batch until the batch ends, and it runs on
+jemalloc, which returns that memory after each batch. It peaked at
+43.8 GB in run R16 at 12 threads, so `make detail-route` and `make eco`
+stop unless memory and swap together reach 45 GB.
 
 `make views` writes the hand-off views of the routed block to
 `build/views`: the Liberty model of each corner (SS, TT and FF, mode
@@ -205,9 +210,10 @@ cases).
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Python 3.11 and KLayout's Python module
-(`$PYTHON_EXE`, for the layout picture only) and Icarus Verilog (the
+(`$PYTHON_EXE`, for the layout picture only), Icarus Verilog (the
 four-state run, the scan shift simulation and the unit benches in
-`tests/unit`).
+`tests/unit`) and Debian's `libjemalloc2`, which the detailed router and
+the ECO's reroute run on.
 
 ## Layout of the repository
 
