@@ -138,6 +138,8 @@ M1    a933c97  detailed route 0     n/a       n/a        n/a    n/a       n/a   
 M2    a933c97  detailed route 0     n/a       n/a        n/a    n/a       n/a       stopped, 33 GB       ``r16_route.rst``
 M3    e2ccbc7  detailed route 0     n/a       n/a        n/a    n/a       35,128    stopped, 46.2 GB     ``r16_route.rst``
 R16   ea403bd  detailed route 6     n/a       n/a        n/a    n/a       0         976,707 um wire      ``r16_route.rst``
+R16   ea403bd  ECO extracted        +4.5      0          +0.8   n/a       n/a       50 slew pins         ``r16_route.rst``
+R16   ea403bd  ECO repair           0.0       0          0.0    n/a       n/a       342 cells changed    ``r16_route.rst``
 ====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -225,9 +227,11 @@ global-route database in build folders of their own, at 4 threads,
 outside make, M1 with the flow of a933c97 and M2 with a fixed glibc
 mmap threshold set by hand; both were stopped in pass 0, M1 by the
 kernel. M3 is the detailed-route stage of e2ccbc7, stopped in its pass
-1, and R16's detailed route is the stage of ea403bd. A 24 GB swap file
-was added during M3's pass 0, and the swap stayed empty through R16's
-detailed route (``r16_route.rst``).
+1, and R16's detailed route and ECO repair are the stages of ea403bd.
+Its ECO reroute runs by hand on the ECO's database, after
+``flow/eco_access.tcl`` cleared the net of R15's DRT-1231 pin. A 24 GB
+swap file was added during M3's pass 0, and the swap stayed empty
+through R16's detailed route (``r16_route.rst``).
 
 Run R10 rebuilt every stage of 69f9d84 from an empty build folder, and
 its router counts, wire lengths and sign-off figures equal those of R5
@@ -272,6 +276,7 @@ C26    0cfc231  .ci/run on a clean clone         9 passed, 0 failed, 37.0 minute
 C27    821db1c  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minutes beside R15           ``r15_route.rst``
 C28    f5f18fd  .ci/run on a clean clone         9 passed, 0 failed, 39.4 minutes beside R15           ``r15_route.rst``
 C29    e855dd9  .ci/run on a clean clone         9 passed, 0 failed, 37.9 minutes beside an ECO trial  ``r15_route.rst``
+C30    ea403bd  .ci/run on a clean clone         9 passed, 0 failed, 25.6 minutes beside R16's ECO     ``r16_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``

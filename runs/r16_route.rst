@@ -112,12 +112,22 @@ or resized and 796 nets handed to the reroute::
     ECO cells added or resized: 342, held in place: 150227
     ECO nets to route: 796
 
+Every step so far gave R15's figures, so the reroute would most likely
+stop in its third pass on R15's pin without an access point
+(``u_census/line[1885]$_DFF_P_/D``) after about an hour, and start
+again from its first pass. To save that hour, make's reroute was
+stopped in its pin access, ``flow/eco_access.tcl`` cleared that pin's
+net on the ECO's database, reading R15's DRT-1231 line from a file of
+its own, and the reroute step ran by hand (``make flow-orfs``) with the
+stage's jemalloc setting, on 797 nets. The rest of R16 therefore goes
+on outside make's ECO recipe, and the recipe's retry has not run.
+
+CI run C30 on ea403bd passed every step (9 passed, 25.6 min), beside
+the ECO.
+
 Not done
 ========
 
 R16's ECO reroute had started but not completed when this record was
 written, so the final stage, the views and the sign-off run are still to
-come, and ``make signoff`` has not yet run to its end on this flow. The
-reroute runs on jemalloc as well, and its memory has not been read.
-R15's reroute stopped in its third pass on DRT-1231, and the flow's
-retry clears that net and routes again from the first pass.
+come, and ``make signoff`` has not yet run to its end on this flow.
