@@ -25,10 +25,10 @@ events). Commit f69cb16 mends both, and no routed block of that RTL
 exists yet.
 
 ``make views`` writes the hand-off views of the routed block to
-``build/views``. The LEF abstract and the three Liberty models are also
-committed in ``views/``, written from R13. The sign-off run on
-bd0b739 (R13, sign-off on bd0b739) found them equal to the views that
-it rebuilt. The following table lists the views.
+``build/views``. The LEF abstract and the three Liberty models committed
+in ``views/`` are written from run R16's routed block, on the mended
+RTL of b0994d4, which these notes do not yet describe. The following
+table lists the views.
 
 ==================  ============================================================
 View                Contents

@@ -2495,31 +2495,31 @@ MACRO ofe
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER LVTP ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER SLVTN ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER SLVTP ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M1 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M2 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M3 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M4 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M5 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M6 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M7 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M8 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
     LAYER M9 ;
-     RECT  0 0 293.868 226.923 ;
+     RECT  0 0 293.868 226.697 ;
   END
 END ofe
 END LIBRARY

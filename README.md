@@ -138,11 +138,11 @@ figure. The main ones follow.
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
   port shows at LANES = 5 (`runs/f5_function.rst`).
-- The hand-off views in `views/`, the integration notes
-  (`doc/integration.rst`) and the release notes (`doc/release.rst`) are
-  R13's, whose RTL has the three faults above, so R13 must not be
-  released. No release has been made, since `signoff run --release`
-  needs nothing open.
+- The integration notes (`doc/integration.rst`) and the release notes
+  (`doc/release.rst`) are R13's, whose RTL has the three faults above,
+  so R13 must not be released. The hand-off views in `views/` are
+  R16's, which is not signed off. No release has been made, since
+  `signoff run --release` needs nothing open.
 
 ## Test command
 
@@ -195,7 +195,7 @@ with and without supply pins, the SPEF, the GDS and the SDC of both
 modes with the port delays resolved. The written SDC carries the slow
 corner's derates, aging included, and run R8's views took about 6
 minutes. The LEF and the three Liberty models are committed
-in `views/`, written from run R13's routed block, and `make signoff`
+in `views/`, written from run R16's routed block, and `make signoff`
 writes the views first so that the sign-off command can compare the two.
 
 Other targets: `make bench` (the function checks alone), `make xprop`,
