@@ -122,12 +122,74 @@ its own, and the reroute step ran by hand (``make flow-orfs``) with the
 stage's jemalloc setting, on 797 nets. The rest of R16 therefore goes
 on outside make's ECO recipe, and the recipe's retry has not run.
 
+The reroute ended with no violation after six passes, in 55 min at a
+peak of 43.5 GB, on 977,020 um of wire. Its pass 2 did not stop, so the
+cleared net routed. The ECO session's own timing on the extracted wires
+left 9 hold endpoints at FF, 4.1 ps short, and 5 pins over their
+transition limit::
+
+    [INFO DRT-0199]   Number of violations = 1260.
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO routed: setup WNS 4.5 ps (SS), TNS 0.0 ps, hold WNS 26.3 ps (SS) -4.1 ps (FF), 0 setup and 9 hold endpoints, 5 slew and 0 capacitance violations
+
+Final stage and sign-off
+========================
+
+The reroute's database was copied to ``5_2_route.odb``, and ``make
+views`` in a clean clone of the main checkout, with the build folder
+linked, ran the final stage and wrote the views. Commit 7addf89 commits
+them, and ``make signoff FLOW_CORES=12 SIGNOFF_THREADS=12
+SIGNOFF_ARGS=--record`` in that clone rebuilt no stage and ran the
+command (25 min) beside the project's own checks::
+
+    SIGNOFF FAIL ofe (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, faults, record
+    fail slew/shift/SS: 5 pins over; worst u_refine/u_warp/wire95304/A 0.09854 ns (at most 0.075), u_refine/u_warp/hold92683/A 0.09653 ns (at most 0.075)
+    fail slew/func/SS: 5 pins over; worst u_refine/u_warp/wire95304/A 0.09854 ns (at most 0.075), u_refine/u_warp/hold92683/A 0.09653 ns (at most 0.075) [open: ...]
+
+    FAIL  clock_layers (7 s)      fail: 3243 trunk wire pieces lie outside M5 to M7 beyond pin access
+    FAIL  clock_slew (84 s)       3 clock pins over 45.0 ps at SS, worst 49.6 ps
+    PASS  figures (485 s)
+    PASS  scan_shift (492 s)
+    PASS  xprop (1 s)
+
+Data transition fails in mode shift on the same five pins as in mode
+func, which alone had a pending row, so commit cdda6c0 adds the row for
+mode shift. The following table compares the sign-off figures with
+R13's.
+
+=============================  ==================  ==================
+Figure                         R13                 R16
+=============================  ==================  ==================
+setup, func SS                 +10.7 ps            +1.3 ps
+hold, SS, TT, FF               +21.9, +16.6, +8.1  +23.3, +16.7, +4.8
+pins over 75 ps, SS, TT, FF    2, 0, 0             5, 0, 0
+clock pins over 45 ps, SS      not measured        3 (49.6 ps)
+power at TT                    137.6 mW            141.9 mW
+standard cells                 149,989             150,569
+hold buffers                   9,159               8,166
+skew at SS (registers)         71.5 ps             137.9 ps
+mean insertion at SS           431.7 ps            438.9 ps
+port registers at SS           -8.0 / +15.3 ps     -22.8 / +35.3 ps
+SLVT share                     9.09%               10.89%
+trunk pieces below M5          2,697               3,243
+=============================  ==================  ==================
+
+The skew at SS nearly doubled against R13. The tree stage's cuts and
+the ECO's repeaters are the changes in between, and the cause has not
+been traced. The IR drop of this run was not read before the second
+run below emptied the command's output folder.
+
 CI run C30 on ea403bd passed every step (9 passed, 25.6 min), beside
 the ECO.
 
 Not done
 ========
 
-R16's ECO reroute had started but not completed when this record was
-written, so the final stage, the views and the sign-off run are still to
-come, and ``make signoff`` has not yet run to its end on this flow.
+``make signoff`` has not run to its end on this flow in one piece,
+since the ECO's reroute ran by hand, and the ECO recipe's retry after
+DRT-1231 has not run. The sign-off run with the row for mode shift had
+started on cdda6c0 when this record was written.

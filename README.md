@@ -10,60 +10,47 @@ sweeps of a Horn-Schunck update and returns the per-pixel flow (u, v) on a
 64-bit AXI4-Stream output. Thirteen single-port SRAM macros hold the census
 window, the pixel rings, the flow ping-pong and the gradients.
 
-![Routed block, run R13](runs/ofe_r13.png)
+![Routed block, run R16](runs/ofe_r16.png)
 
-The picture shows the routed block of run R13 after its ECO, with its
+The picture shows the routed block of run R16 after its ECO, with its
 standard cells coloured by unit: refinement red, cost array green, census blue, seeds
 orange, tile control purple, input port cyan, output packer magenta,
 register port light green, SRAM macros dark grey.
 
 ## Status
 
-The block is **not signed off**, and the routed block that the figures
-below describe, run R13, is built from RTL with three faults. R13's
-input port gives a tile the LAMBDA and ALPHA2 that stand when its
-header leaves the input buffer, not at the header's transfer, its
-register port makes accesses with the idle bus after a port reset that
-falls during an access, and its STATUS reads all three busy bits low
-for one cycle between a tile's search and its pass 1. Commits f69cb16
-and b0994d4 mend them, and the bench shows each fault on the old RTL
-and passes on the new one (runs F6 and C27).
+The block is **not signed off**. The figures below describe run R16
+(`runs/r16_route.rst`), which rebuilds the block from an empty build
+folder on the mended RTL of b0994d4 with the flow of ea403bd, on a
+machine of 47 GB. Commits f69cb16 and b0994d4 mend three faults of the
+RTL of R13 and earlier runs (tile settings taken when a header leaves
+the input buffer, register accesses on the idle bus after a port
+reset, and STATUS reading idle for a cycle between a tile's search and
+its pass 1), and the bench shows each fault on the old RTL and passes
+on the new one (runs F6 and C27).
 
-Run R16 (`runs/r16_route.rst`) rebuilds the block from an empty build
-folder on the RTL of b0994d4 with the flow of ea403bd, on a machine of
-47 GB. Up to the global route it gives R15's figures. Its detailed
-router runs on jemalloc and peaked at 43.8 GB, where R15's router on
-glibc ran into swap, and it ended with no violation on 976,707 um in
-1 h 39 min (R15: the same figures in 3 h 00 min). At this commit R16's
-ECO has not completed, so no routed figure after an ECO, no final
-database and no sign-off run of the mended RTL exist yet, and
-`runs/signoff.csv` still holds the figures of R13's sign-off run. R15
-(`runs/r15_route.rst`) built the same stages and stopped in its ECO's
-reroute on a pin without an access point (DRT-1231), which the flow
-clears and routes again. The ECO's clock pass (commit dbf600a) puts a
-repeater halfway to the far loads of a clock net that is still over
-44 ps at SS at its largest driver, and in R15 it shifted the tree's
-balance (219 hold misses at FF), so most of the 285 cells that R15's
-ECO added are hold buffers. No figure of this table is R16's or R15's
-unless its row says so.
-Run R14, on the RTL of f69cb16, was stopped after its ECO repair, since
-its RTL has the STATUS fault (`runs/r14_route.rst`).
-The installed OpenSTA does not apply the SDC's clock-path limit, and the
-sign-off command checks the 45 ps clock limit at TT only.
+R16's detailed router runs on jemalloc and peaked at 43.8 GB, where
+R15's router on glibc ran into swap, and it ended with no violation on
+976,707 um in 1 h 39 min. Up to its ECO's repair R16 gives R15's
+figures. The ECO's reroute stops in its third pass on a pin without an
+access point (DRT-1231) in R15, so in R16 it ran by hand after that
+pin's net was cleared, and `make signoff` has not yet run through the
+ECO recipe's own retry. The sign-off command on R16's GDS ended with
+`SIGNOFF FAIL ofe (not signed off): 27 passed; failed: electrical`,
+with routing, DRC and LVS clean, setup and hold met in both modes at
+SS, TT and FF, and every clock pin within 45 ps at TT. The failed item
+is data transition in mode shift, which had no pending row, and its
+row has been added since. What remains open is data transition (5 pins
+at SS in both modes, worst 98.5 ps in `u_refine/u_warp`), the clock
+transition at SS (3 clock pins over 45 ps, worst 49.6 ps) and the
+project's own clock-layer check (3,243 pieces). The scan shift
+simulation, the four-state reset run and the layout figures pass.
+The installed OpenSTA does not apply the SDC's clock-path limit, and
+the sign-off command checks the 45 ps clock limit at TT only, so
 `flow/clock_slew.py` measures every clock pin at SS, and that item
-stands in `signoff/pending` (`clock_slew`) until it passes.
-
-Run R13 (`runs/r13_route.rst`) is `make signoff` on a clean clone of
-commit 80cbcd5 with an empty build folder. The sign-off command on its
-GDS, run again on bd0b739 with R13's views, ended with `SIGNOFF OPEN ofe
-(not signed off): 28 passed; open: electrical`, with routing, DRC and
-LVS clean, setup and hold met in both modes at SS, TT and FF, and every
-clock pin within 45 ps at TT. What remains open is data transition (2
-pins at SS, worst 81.1 ps), the clock transition at SS, which was not
-measured on R13's routed block, and the project's own clock-layer check
-(2,697 pieces). The scan shift simulation, the four-state reset run and
-the layout figures pass. Every figure below names its run, whose commit
-and record are in `runs/README.rst`.
+stands in `signoff/pending` (`clock_slew`) until it passes. Every
+figure below names its run, whose commit and record are in
+`runs/README.rst`.
 
 The RTL was frozen at commit db48349 (its `rtl/` tree), which R1 to R13
 build. Commit f69cb16 changes the input port, the register port and the
@@ -79,61 +66,59 @@ The following table gives the targets against the measured figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R13 sign-off |
-| Setup at SS, aged, with OCV | met | +10.7 ps in mode func, extracted; met at TT and FF and in mode shift | R13 sign-off |
-| Hold at SS and FF | met | +21.9 ps at SS, +16.6 ps at TT, +8.1 ps at FF, extracted, in both modes | R13 sign-off |
-| Cells | about 50,000 | 119,905 at LANES = 5 on the RTL of b0994d4 (S4 on f69cb16: 120,410; S3: 119,226; R13: 149,989 standard cells routed) | S5 (R15 synthesis), S4, S3, R13 |
-| SLVT share | at most 32% of instances | 9.09% of the standard cells on the routed database | R13 |
-| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.2% of the core outside the macros routed | R13 |
-| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 401 to 473 ps (mean 432) and 71.5 ps skew at SS, mean 318 ps and 53 ps skew at TT, mean 265 ps and 46 ps skew at FF; port registers 8.0 ps before to 15.3 ps after the mean at SS; 9,159 hold buffers (R12: 63 ps skew at SS, 10,435 hold buffers) | R13 |
-| Max transition | 75 ps data, 45 ps clock | 2 data pins over 75 ps at SS, none at TT and FF (worst 81.1 ps, `u_refine/u_warp/hold87357/A`); no clock pin over 45 ps at TT (R12: 48, 4 and 4 pins, 5 clock pins); clock pins at SS: 34 over 45 ps on 6 nets, worst 92.6 ps, on R14's routed block before its ECO (extracted, `flow/clock_slew.py`); 7 nets over 44 ps, worst 56.7 ps, on R15's routed block before its ECO (extracted, read in the ECO session); none measured on R13's routed block | R13 sign-off, R14 detailed route, R15 ECO |
-| Clock routing M5 to M7 | every clock net to the last buffer level | 1,052 trunk nets: 16,633 um on M5 to M7, 1,192 um on M2 to M4 (442 um of it pin access), with 2,697 pieces outside pin access, so the clock-layer check fails | R13 |
+| Throughput | 2,048 cycles a tile or less | 1,766.5 cycles a tile, a load of 48.9% for an 8 MP, 30 fps camera | F4, R16 sign-off |
+| Setup at SS, aged, with OCV | met | +1.3 ps in mode func, extracted; met at TT and FF and in mode shift (R13: +10.7 ps) | R16 sign-off |
+| Hold at SS and FF | met | +23.3 ps at SS, +16.7 ps at TT, +4.8 ps at FF, extracted, in both modes (R13: +21.9, +16.6 and +8.1 ps) | R16 sign-off |
+| Cells | about 50,000 | 119,905 at LANES = 5 on the RTL of b0994d4, 150,569 standard cells routed (S4 on f69cb16: 120,410; S3: 119,226; R13: 149,989 routed) | S5 (R15 and R16 synthesis), R16, S4, S3, R13 |
+| SLVT share | at most 32% of instances | 10.89% of the standard cells on the routed database (R13: 9.09%) | R16 |
+| Outline | 1.3:1 at 52% | core 291.7 x 224.4 um (1.300) at 52%, die 296.0 x 228.7 um (67,699 um2); 45.4% of the core outside the macros routed | R16 |
+| Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 405 to 543 ps (mean 439) and 137.9 ps skew at SS, mean 327 ps and 111.5 ps skew at TT, mean 276 ps and 101.0 ps skew at FF; port registers 22.8 ps before to 35.3 ps after the mean at SS; 8,166 hold buffers (R13: 71.5 ps skew at SS, 9,159 hold buffers) | R16 |
+| Max transition | 75 ps data, 45 ps clock | 5 data pins over 75 ps at SS in both modes, none at TT and FF (worst 98.5 ps, `u_refine/u_warp/wire95304/A`); no clock pin over 45 ps at TT; clock pins at SS: 3 over 45 ps, worst 49.6 ps (extracted, `flow/clock_slew.py`; R14 before its ECO: 34 pins, worst 92.6 ps) | R16 sign-off |
+| Clock routing M5 to M7 | every clock net to the last buffer level | 1,384 trunk nets: 18,360 um on M5 to M7, 1,495 um on M2 to M4 (538 um of it pin access), with 3,243 pieces outside pin access, so the clock-layer check fails (R13: 2,697 pieces) | R16 |
 | Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of b0994d4 (f69cb16: 99.6% and 99.6%; R13's RTL: 99.6% and 99.5%) | C27 (F6, F5, R13 sign-off) |
-| Scan | eight chains, seven balanced on clk, one on reg_clk | 3,270 or 3,271 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R8, R13 |
+| Scan | eight chains, seven balanced on clk, one on reg_clk | seven chains of 3,277 or 3,278 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R16 |
 
 ## Open items
 
-Every miss of R13's sign-off run stands in `signoff/pending` with its
+Every miss of R16's sign-off run stands in `signoff/pending` with its
 figure. The main ones follow.
 
-- Data transition: 2 pins over 75 ps at SS in R13, none at TT and FF
-  (R12: 48, 4 and 4, R11: 51, 10 and 9). Both are in `u_refine/u_warp`
-  (81.1 and 79.2 ps). The ECO had repaired them on the extracted wires,
-  and its reroute of 72 nets brought them back over. Three rebuilds
-  attacked this item at different causes (R11 with a guarded ECO repair,
-  R12 with an unguarded one, R13 with the global-route stage's second
-  repair and the clock-net changes), so it stays open with R13's figure.
+- Data transition: 5 pins over 75 ps at SS in both modes in R16, none
+  at TT and FF, four in `u_refine/u_warp` (98.5, 96.5, 92.9 and
+  90.9 ps) and one clock gate enable at 75.2 ps (R13: 2 pins, worst
+  81.1 ps; R12: 48, 4 and 4). The ECO repairs them on the extracted
+  wires, and its reroute brings them back over. Three rebuilds attacked
+  this item at different causes (R11 with a guarded ECO repair, R12
+  with an unguarded one, R13 with the global-route stage's second
+  repair and the clock-net changes), so it stays open with R16's figure.
 - Clock transition at SS: the sign-off command checks the clock limit at
   TT only, and OpenSTA does not apply the SDC's clock-path limit (seen
-  again with OpenSTA 3.1.0 on this machine), so no repair held clock
-  pins to 45 ps at SS before R14. R14's tree stage sized the clock
-  drivers and left 9 nets over 45 ps at their largest drivers, and its
-  detailed-routed block, extracted before its ECO, had 34 clock pins
-  over 45 ps at SS on 6 nets (worst 92.6 ps, a BUFx24 delay buffer
-  driving three raise buffers over about 65 um). R15's routed block,
-  extracted before its ECO, had 7 clock nets over 44 ps at SS (worst
-  56.7 ps), and the ECO's clock pass took them within 44 ps with 10
-  driver resizes and 6 repeaters, on placement estimates of the nets
-  it changed. No routed figure after the ECO exists yet.
-- Clock layers: 2,697 trunk wire pieces below M5 outside pin access on
-  R13's 1,052 trunk nets (R12: 2,660 on 982). The router drops from M5
+  again with OpenSTA 3.1.0 on this machine). The tree stage and the
+  ECO's clock pass size clock drivers, split nets and add repeaters
+  against the SS limit, and R16's routed block has 3 clock pins over
+  45 ps at SS (49.6, 47.7 and 45.9 ps), against 34 pins (worst
+  92.6 ps) on R14's detailed-routed block before its ECO.
+- Clock layers: 3,243 trunk wire pieces below M5 outside pin access on
+  R16's 1,384 trunk nets (R13: 2,697 on 1,052). The router drops from M5
   at the first M4 track of each pin's routing cell whether or not other
   nets are present (runs L1 and L2), guides without M2 to M4 stopped the
   router (L3 and L4), and a trunk pass of its own with M2 to M4 kept out
   cut the pieces by 62% on a window (L6 and L7) but has not run on the
   whole block. Two approaches are recorded, not three.
-- Clock tree against the plan: 71.5 ps skew and 432 ps mean insertion at
-  SS in R13 (R12: 63 ps and 431 ps), against 30 ps and about 300 ps. The
-  plan's trunk is not built, and the specification has not been changed.
-- Thin FF hold: +8.1 ps at FF on sign-off's extraction, and +1.4 ps in
-  the flow's own ECO session.
+- Clock tree against the plan: 137.9 ps skew and 439 ps mean insertion
+  at SS in R16 (R13: 71.5 ps and 432 ps), against 30 ps and about
+  300 ps. The plan's trunk is not built, and the specification has not
+  been changed. The rise in skew against R13 has not been traced.
+- Thin margins: setup +1.3 ps at SS and hold +4.8 ps at FF on
+  sign-off's extraction in R16, and 9 hold endpoints 4.1 ps short at FF
+  in the flow's own ECO session after the reroute.
 - The router keeps every worker of a batch, up to 1,024 clips, until the
   batch ends, so on jemalloc it still peaked at 43.8 GB in R16, which
-  leaves about 3 GB of a 47 GB machine to the rest. R15's ECO
-  reroute, on glibc and in swap, spent about an hour on each pass
-  although it had only 796 nets to route, and a stop on DRT-1231
-  restarts the reroute from its first pass.
+  leaves about 3 GB of a 47 GB machine to the rest. The ECO's reroute
+  took 55 min on jemalloc in R16. In R15 it stopped in its third pass
+  on DRT-1231, and the flow's retry, which clears the pin's net and
+  routes again from the first pass, has not yet run to its end.
 - The block is 2.4 times the cell estimate. LANES = 4 would come nearest
   50,000 but misses the throughput target, so LANES = 5 is built.
 - Five mutants survive the bench. Each is traced to behaviour that no
