@@ -142,6 +142,7 @@ R16   ea403bd  ECO extracted        +4.5      0          +0.8   n/a       n/a   
 R16   ea403bd  ECO repair           0.0       0          0.0    n/a       n/a       342 cells changed    ``r16_route.rst``
 R16   ea403bd  ECO route 5          +4.5      0          -4.1   n/a       0         977,020 um wire      ``r16_route.rst``
 R16   7addf89  sign-off, extracted  +1.3      0          +4.8   n/a       0 rules   45.4% of free core   ``r16_route.rst``
+R16   cdda6c0  sign-off, extracted  +1.3      0          +4.8   n/a       0 rules   SIGNOFF OPEN         ``r16_route.rst``
 ====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,

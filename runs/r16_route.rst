@@ -183,6 +183,16 @@ the ECO's repeaters are the changes in between, and the cause has not
 been traced. The IR drop of this run was not read before the second
 run below emptied the command's output folder.
 
+The same command on cdda6c0, with the row for mode shift and R16's
+``runs/signoff.csv``, in the same clone and build folder, rebuilt no
+stage and ran in 34 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN ofe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+
+Its static IR drop is 0.90% on VDD and 0.94% on VSS at 141.9 mW, an
+estimate, since the SRAM power is the specification's figure.
+
 CI run C30 on ea403bd passed every step (9 passed, 25.6 min), beside
 the ECO.
 
@@ -191,5 +201,5 @@ Not done
 
 ``make signoff`` has not run to its end on this flow in one piece,
 since the ECO's reroute ran by hand, and the ECO recipe's retry after
-DRT-1231 has not run. The sign-off run with the row for mode shift had
-started on cdda6c0 when this record was written.
+DRT-1231 has not run. The lock check is not applicable in a clone that
+has no locked limits beside it.

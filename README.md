@@ -39,8 +39,9 @@ ECO recipe's own retry. The sign-off command on R16's GDS ended with
 `SIGNOFF FAIL ofe (not signed off): 27 passed; failed: electrical`,
 with routing, DRC and LVS clean, setup and hold met in both modes at
 SS, TT and FF, and every clock pin within 45 ps at TT. The failed item
-is data transition in mode shift, which had no pending row, and its
-row has been added since. What remains open is data transition (5 pins
+is data transition in mode shift, which had no pending row. Run again
+on cdda6c0 with that row, the command ended with `SIGNOFF OPEN ofe (not
+signed off): 28 passed; open: electrical`. What remains open is data transition (5 pins
 at SS in both modes, worst 98.5 ps in `u_refine/u_warp`), the clock
 transition at SS (3 clock pins over 45 ps, worst 49.6 ps) and the
 project's own clock-layer check (3,243 pieces). The scan shift
@@ -75,7 +76,7 @@ The following table gives the targets against the measured figures.
 | Clock tree | 45 ps transition, 30 ps skew, about 300 ps insertion | routed, extracted, own figures: register insertion 405 to 543 ps (mean 439) and 137.9 ps skew at SS, mean 327 ps and 111.5 ps skew at TT, mean 276 ps and 101.0 ps skew at FF; port registers 22.8 ps before to 35.3 ps after the mean at SS; 8,166 hold buffers (R13: 71.5 ps skew at SS, 9,159 hold buffers) | R16 |
 | Max transition | 75 ps data, 45 ps clock | 5 data pins over 75 ps at SS in both modes, none at TT and FF (worst 98.5 ps, `u_refine/u_warp/wire95304/A`); no clock pin over 45 ps at TT; clock pins at SS: 3 over 45 ps, worst 49.6 ps (extracted, `flow/clock_slew.py`; R14 before its ECO: 34 pins, worst 92.6 ps) | R16 sign-off |
 | Clock routing M5 to M7 | every clock net to the last buffer level | 1,384 trunk nets: 18,360 um on M5 to M7, 1,495 um on M2 to M4 (538 um of it pin access), with 3,243 pieces outside pin access, so the clock-layer check fails (R13: 2,697 pieces) | R16 |
-| Static IR drop | at most 2% a rail | 1.17% on VDD, 1.48% on VSS at 137.6 mW, an estimate (typical corner, SRAM power as the specification states it) | R13 sign-off |
+| Static IR drop | at most 2% a rail | 0.90% on VDD, 0.94% on VSS at 141.9 mW, an estimate (typical corner, SRAM power as the specification states it; R13: 1.17% and 1.48%) | R16 sign-off |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches on the RTL of b0994d4 (f69cb16: 99.6% and 99.6%; R13's RTL: 99.6% and 99.5%) | C27 (F6, F5, R13 sign-off) |
 | Scan | eight chains, seven balanced on clk, one on reg_clk | seven chains of 3,277 or 3,278 flops on clk, 38 on reg_clk; all 8 shift a pattern through on the routed netlist | R16 |
 
