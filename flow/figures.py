@@ -23,6 +23,11 @@ CORNERS = (("slow", "$(SLOW_LIB_FILES)"),
            ("fast", "$(FAST_LIB_FILES)"))
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 
+# A register on a port path must be clocked within this window of its
+# clock's mean register arrival, at every corner, since the port
+# budgets count from that mean.
+PORT_WINDOW_PS = 30.0
+
 
 class Unreadable(Exception):
     pass
@@ -438,6 +443,14 @@ def main():
     lines.append(f"{'corner':<9}{'clock':<9}{'end':<10}{'offset':>9}  register clock pin")
     for corner, clock, end, offset, pin in ends:
         lines.append(f"{corner:<9}{clock:<9}{end:<10}{offset:>+9.1f}  {pin}")
+    outside = []
+    for corner, _, (means, found), _ in sessions:
+        for clock, reference in sorted(means.items()):
+            for time, pin in found.get(clock, []):
+                if abs(time - reference) > PORT_WINDOW_PS:
+                    outside.append(f"{corner} {clock} {time - reference:+.1f} ps {pin}")
+    lines.append(f"Port registers more than {PORT_WINDOW_PS:.1f} ps from the mean: {len(outside)}")
+    lines.extend(f"  {entry}" for entry in outside)
 
     # Leakage
     lines.append("")
@@ -455,6 +468,10 @@ def main():
     with open(arguments.out, "w") as report:
         report.write(text)
     print(text, end="")
+    if outside:
+        print(f"figures: FAIL {len(outside)} port registers more than {PORT_WINDOW_PS:.1f} ps from the mean, "
+              f"first {outside[0]}", file=sys.stderr)
+        return 1
     return 0
 
 
