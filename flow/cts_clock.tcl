@@ -40,6 +40,27 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     break
   }
 }
+
+# Balance after the clock passes
+# The resizes and cuts above come after the tree stage's balance and
+# move the arrivals of their groups. On run R16's routed block, built
+# without this step, the earliest registers were those of the
+# refinement lanes, the window register and three gate copies made by
+# the clock passes, 10 to 23 ps before the mean at SS. The early groups
+# are raised again against the tree as it now stands, and the raise
+# buffers' nets are held to the target once more.
+source $::env(OFE_FLOW_DIR)/cts_groups.tcl
+ofe_map_clock_pins
+if { [ofe_raise_groups] > 0 } {
+  ofe_repair_clock_slew $::env(OFE_CTS_CLOCK_SLEW) {estimate_parasitics -placement}
+}
+
+# Port registers against the new mean
+# The passes also size up the port clock buffers, which are BUFx2 for
+# their delay. On a trial tree of this step the first flop of scan
+# chain 6 came out 33 ps before the mean at SS that way.
+source /opt/signoff/sdc.tcl
+source $::env(OFE_FLOW_DIR)/port_clocks.tcl
 detailed_placement
 
 # Hold after the resizes

@@ -49,6 +49,96 @@ foreach inst [$block getInsts] {
 }
 utl::report "Clock gates sized to ICGx4: $gates"
 
+# Gates over two register clusters
+# Placement can leave a gated group in two clusters far apart. In run
+# R16 the compute gate of the refinement unit clocked about 400
+# registers around its own place and 130 some 80 um north of them,
+# whose leaves hung on two extra repeaters and came out up to 108 ps
+# after the rest of the group at SS, the latest registers of the routed
+# block. Each gate's registers are split in two by a few rounds of
+# two-means clustering. Where the centres stand more than 60 um apart
+# and the smaller cluster holds at least 16 registers, the far cluster
+# gets a copy of the gate, with the same enable and test enable, so
+# that the tree builder reaches each cluster from its own gate.
+set cluster_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set cluster_minimum 16
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $gated_net == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] < 2 * $cluster_minimum } {
+    continue
+  }
+
+  # Two-means from the extremes of the longer side
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set parts {{} {}}
+    foreach load $loads {
+      lassign $load iterm x y
+      set distances [lmap centre $centres { expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])} }]
+      set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset parts $side [concat [lindex $parts $side] [list $load]]
+    }
+    if { [llength [lindex $parts 0]] == 0 || [llength [lindex $parts 1]] == 0 } {
+      break
+    }
+    set centres [lmap part $parts {
+      list [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}] \
+           [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
+    }]
+  }
+  if { [llength [lindex $parts 0]] == 0 || [llength [lindex $parts 1]] == 0 } {
+    continue
+  }
+  lassign $centres near_centre far_centre
+  set apart [expr {abs([lindex $near_centre 0] - [lindex $far_centre 0]) + abs([lindex $near_centre 1] - [lindex $far_centre 1])}]
+  set far [expr {[llength [lindex $parts 0]] <= [llength [lindex $parts 1]] ? 0 : 1}]
+  if { $apart <= $cluster_reach || [llength [lindex $parts $far]] < $cluster_minimum } {
+    continue
+  }
+
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+  set copy_net [odb::dbNet_create $block "[$gated_net getName]_far"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $copy_iterm connect $copy_net
+    } elseif { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      $copy_iterm connect [$iterm getNet]
+    }
+  }
+  foreach load [lindex $parts $far] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[lindex $centres $far]
+  $copy setPlacementStatus PLACED
+  incr cloned_gates
+  utl::report [format "Clock gate %s copied for %d of its %d registers, %.1f um from the rest" \
+    [$inst getName] [llength [lindex $parts $far]] [llength $loads] [expr {$apart / 1000.0}]]
+}
+utl::report "Clock gates copied for far register clusters: $cloned_gates"
+
 # Each gate at the centre of its registers
 # Placement puts a gate beside its enable logic. In run R11 the warp
 # unit's gate stood 87 um from its 934 registers, so its subtree began
