@@ -71,6 +71,87 @@ if { $failed } {
 }
 ofe_eco_summary slew
 
+# Data slew on the extracted wires
+# The slew repair above estimates every net again from its global route,
+# on which none of run R16's 50 pins over 75 ps at SS showed, so it
+# changed nothing, and 5 of them, on BUFx2 buffers driving 42 to 44 um
+# in the warp unit, were still over after the reroute. The extracted
+# wires are therefore read again, and the drivers of nets over the
+# limit are sized up on them, one size a round. Flip-flops and clock
+# gates keep their size. Done ahead of the slew repair, this stopped
+# that repair on EST-0104.
+proc ofe_drive { size } {
+  set value [string map {p .} [string trimleft [string trimright $size f] x]]
+  if { [string index $value 0] == "." } {
+    set value "0$value"
+  }
+  return [expr {$value + ([string index $size end] == "f" ? 0.01 : 0.0)}]
+}
+
+proc ofe_next_drive { master_name } {
+  set pattern {^(.+?)(x[0-9p]+f?)_(ASAP7_75t_[A-Z]+)$}
+  if { [regexp {^(S?DF|ICG)} $master_name] || ![regexp $pattern $master_name all base size suffix] } {
+    return ""
+  }
+  set current [ofe_drive $size]
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if { ![regexp $pattern $name all other_base other_size other_suffix]
+           || $other_base != $base || $other_suffix != $suffix
+           || [string match *x1p* $other_size] || [string match *xp* $other_size] } {
+        continue
+      }
+      set drive [ofe_drive $other_size]
+      if { $drive > $current && ($best == "" || $drive < $best_drive) } {
+        set best $name
+        set best_drive $drive
+      }
+    }
+  }
+  return $best
+}
+
+log_cmd read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+for { set round 1 } { $round <= 8 } { incr round } {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set violators [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [utl::teeStringEnd]]
+  set resized [dict create]
+  foreach {line pin_name} $violators {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if { $inst == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || [dict exists $resized [[$driver getInst] getName]] } {
+      continue
+    }
+    set larger [ofe_next_drive [[[$driver getInst] getMaster] getName]]
+    if { $larger == "" } {
+      continue
+    }
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $larger]
+    dict set resized [[$driver getInst] getName] 1
+  }
+  utl::report [format "ECO data slew round %d: %d pins over the limit, %d drivers sized up" \
+    $round [expr {[llength $violators] / 2}] [dict size $resized]]
+  if { [dict size $resized] == 0 } {
+    break
+  }
+}
+ofe_eco_summary sized
+
 # Clock transition at SS
 # Clock drivers are sized on the extracted wires, 1 ps inside the limit,
 # and nets still over it at their largest driver get repeaters, ahead
@@ -82,6 +163,7 @@ ofe_eco_summary slew
 # A net that gives loads to a repeater is rerouted whole, because its
 # old wire still reaches the pins that moved.
 source $::env(OFE_FLOW_DIR)/clock_slew_repair.tcl
+source $::env(OFE_FLOW_DIR)/cts_groups.tcl
 source $::env(OFE_FLOW_DIR)/eco_clock.tcl
 set clock_loads [dict create]
 foreach net [ofe_clock_nets] {
@@ -219,4 +301,7 @@ utl::report "ECO wires cleared on changed cells: $cleared"
 ofe_check_supplies
 ofe_report_timing eco_after global_routing
 
+foreach net $::ofe_empty_clock_nets {
+  odb::dbNet_destroy $net
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb

@@ -90,8 +90,69 @@ proc ofe_repeat_clock_net { net target buffer } {
   set x [expr {($driver_x + $sum_x / $count) / 2.0 / $units}]
   set y [expr {($driver_y + $sum_y / $count) / 2.0 / $units}]
 
+  set before [lmap pin $pins { get_property $pin arrival_max_rise }]
+
   # The command numbers the names it is given
   insert_buffer -load_pins $pins -buffer_cell $buffer -location [list $x $y] \
     -buffer_name clkbuf_repeat -net_name clknet_repeat
+
+  set after [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set shift [expr {([tcl::mathop::+ {*}$after] - [tcl::mathop::+ {*}$before]) / $count}]
+  set removed [ofe_hold_clock_arrival [lmap pin $pins { sta::sta_to_db_pin $pin }] $shift]
+  utl::report [format "ECO clock repeater on %s: %d loads %.1f ps later, %d raise buffers removed below them" \
+    [$net getName] $count $shift $removed]
   return 1
+}
+
+# Raise buffers below delayed loads
+# A repeater delays the loads it takes, and with them every register
+# below. In run R16 two repeaters near the root of the ungated tree made
+# its registers, the port registers among them, 35 ps later than the
+# mean at SS. Most paths there pass through the tree stage's raise
+# buffers (BUFx12, 21.5 ps each at SS in R16), so as many of them as the
+# repeater's delay amounts to are taken out on each path below it. Their
+# input nets are rerouted. Their output nets are left empty until the
+# session's last estimate, since the global router keeps their routes
+# and an estimate on a destroyed net crashed the ECO session.
+set ::ofe_raise_delay 21.5
+set ::ofe_empty_clock_nets {}
+
+proc ofe_hold_clock_arrival { iterms shift } {
+  set count [expr {int(round($shift / $::ofe_raise_delay))}]
+  if { $count <= 0 } {
+    return 0
+  }
+  set removed 0
+  set pending [lmap iterm $iterms { list [$iterm getInst] $count }]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] inst left
+    set pending [lrange $pending 1 end]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|INV|ICG)} $master] } {
+      continue
+    }
+    set output [ofe_output_net $inst]
+    if { $output == "NULL" } {
+      continue
+    }
+    set loads [ofe_loads $output]
+    if { $left > 0 && [string match BUF* $master] && [regexp {clkbuf_raise_[0-9]+$} [$inst getName]] } {
+      set input [ofe_input_net $inst]
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $inst
+      lappend ::ofe_empty_clock_nets $output
+      if { [$input getWire] != "NULL" } {
+        odb::dbWire_destroy [$input getWire]
+      }
+      incr removed
+      incr left -1
+    }
+    foreach load $loads {
+      lappend pending [list [$load getInst] $left]
+    }
+  }
+  return $removed
 }

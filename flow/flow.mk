@@ -62,7 +62,7 @@ FLOW_DETAIL_INPUTS = $(FLOW_STAMPS)/global.sha \
                      $(addprefix $(FLOW_ROOT)/flow/,detail_place_post.tcl scan_enable.tcl checks.tcl)
 
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/detail.sha $(FLOW_ROOT)/flow/cts.mk \
-                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl port_clocks.tcl cts_hold.tcl cts_clock.tcl \
+                  $(addprefix $(FLOW_ROOT)/flow/,set_rc.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl cts_groups.tcl port_clocks.tcl cts_hold.tcl cts_clock.tcl \
                     clock_slew_repair.tcl scan_enable.tcl checks.tcl)
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha \
@@ -72,7 +72,7 @@ FLOW_DRT_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/detail_route.mk
 
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/drt.sha $(FLOW_ROOT)/flow/cts.mk \
                   $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_access.tcl eco_summary.tcl \
-                    slew_repair.tcl clock_slew_repair.tcl eco_clock.tcl set_rc.tcl checks.tcl)
+                    slew_repair.tcl clock_slew_repair.tcl eco_clock.tcl cts_groups.tcl set_rc.tcl checks.tcl)
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
