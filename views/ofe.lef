@@ -2495,31 +2495,31 @@ MACRO ofe
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER LVTP ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER SLVTN ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER SLVTP ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M1 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M2 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M3 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M4 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M5 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M6 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M7 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M8 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
     LAYER M9 ;
-     RECT  0 0 293.868 226.697 ;
+     RECT  0 0 293.868 226.931 ;
   END
 END ofe
 END LIBRARY
