@@ -10,25 +10,30 @@ Design
 The chip holds two copies of the block ``ofe``, one for each front camera.
 Each copy is the same hard block, with its own streams, register port,
 resets and scan chains, and nothing in the block ties the two together.
-The block is the routed database of run R13, which ``make signoff``
-built from an empty build folder on commit 80cbcd5, and whose stages the
-run table lists. Commit bd0b739 carries its views. It is not signed off
+The block is the routed database of run R17, which ``make signoff``
+built in a clean clone of commit 5b68049 on the RTL of b0994d4. The
+stages up to placement came from the build folder of run R16, which had
+the same inputs, and the tree stage from a trial run of ``make cts`` on
+the same inputs (trial R17t). Make then ran the global route, the
+detailed route, the ECO with its reroute, the final stage, the views and
+the sign-off command without a stop. The block is not signed off
 (section Estimates and open items).
 
-R13 was built from the RTL of db48349, which breaks the interface
-specification in two places. Its input port gives a tile the LAMBDA and
-ALPHA2 that stand when the header leaves the input buffer, and loads
-HEADER then, not at the header's transfer (section Register port). Its
-register port can make accesses with the idle bus for 10 to 15 ``clk``
-cycles after a port reset falls during an access (section Concurrent
-events). Commit f69cb16 mends both, and no routed block of that RTL
-exists yet.
+The RTL of b0994d4 meets the interface specification in the two places
+where the RTL of db48349, from which run R13 was built, broke it. Its
+input port gives a tile the LAMBDA and ALPHA2 that stand at the header's
+transfer, and loads HEADER then (the interface specification, section
+Register port). Its register port makes no access while a port reset is
+asserted, where the older RTL made accesses with the idle bus for 10 to
+15 ``clk`` cycles after a port reset fell during an access (the
+interface specification, section Concurrent events). STATUS also no
+longer reads idle for a cycle between a tile's search and its first
+refinement pass, or while a header waits in the input buffer. Commits
+f69cb16 and b0994d4 make these changes.
 
 ``make views`` writes the hand-off views of the routed block to
-``build/views``. The LEF abstract and the three Liberty models committed
-in ``views/`` are written from run R16's routed block, on the mended
-RTL of b0994d4, which these notes do not yet describe. The following
-table lists the views.
+``build/views``. The LEF abstract and the Liberty models described below
+are R17's views. The following table lists the views.
 
 ==================  ============================================================
 View                Contents
@@ -42,11 +47,8 @@ SDC                 modes func and shift, port delays resolved
 ==================  ============================================================
 
 Every figure below names its run, and section Sources of the figures
-says how each was obtained. The figures of R13 come from its committed
-views, its sign-off runs and the project's own checks in those runs. The
-second sign-off run (R13, sign-off on bd0b739) read the same database and
-gave the same figures as the first, so both are named R13 unless they
-differ.
+says how each was obtained. The figures of R17 come from R17's views,
+its first sign-off run and the project's own checks in that run.
 
 Pins
 ====
@@ -55,7 +57,7 @@ The 302 signal pins lie on the die boundary of the south and west edges,
 and the north and east edges have none. Each pin is 0.5 um long and one
 minimum wire wide (24 nm on M4 and M5, 32 nm on M6 and M7). Neighbouring
 pins alternate between two layers, so pins on one layer are two steps
-apart. The following table gives the groups of R13's LEF abstract, each
+apart. The following table gives the groups of R17's LEF abstract, each
 in the order of its ports.
 
 =====  ===============  =================================================  ====  ======  =========  ==================
@@ -91,7 +93,7 @@ the mean pitch of the group. The pin script spreads each group evenly and
 then moves every pin to the nearest routing track of its layer, so single
 steps range from 0.908 to 1.004 um in the output group, from 0.428 to
 0.524 um in the input group and from 0.188 to 0.196 um on the west edge.
-The pins of R13 are those of R12 and R11.
+The pins of R17 are those of R13, R12 and R11.
 
 Clock interface
 ===============
@@ -99,9 +101,8 @@ Clock interface
 ``clk`` (1.1 GHz) and ``reg_clk`` (200 MHz) are asynchronous to each
 other. Each clock pin drives a BUFx16f placed beside it, whose output net
 is the root of the block's tree (the block plan, section Clock tree, scan
-and power grid). In R13's SS model the clock pins load the chip's driver
-with 2.58 fF (``clk``) and 2.60 fF (``reg_clk``), and in the FF model with
-up to 3.09 fF, against 0.79 fF at SS in R11, whose pins drove a BUFx4.
+and power grid). In R17's SS model each clock pin loads the chip's
+driver with 2.58 fF, and in the FF model with up to 3.08 fF.
 
 Every port is timed against the clock edge at the block's registers, not
 at its clock pin (the interface specification, section Interface timing).
@@ -112,17 +113,17 @@ lies nearest that mean, and it chooses the register afresh in every
 session, so it differs between corners.
 
 The following table gives the insertion of both clocks at their registers
-and the reference of the port budgets in R13.
+and the reference of the port budgets in R17.
 
 ======  =======  =========  ========  =========  ========  =========  ==============
 Corner  Clock    Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Reference (ps)
 ======  =======  =========  ========  =========  ========  =========  ==============
-SS      clk      22,891     401.1     431.7      472.7     71.5       396.1
-SS      reg_clk  38         78.9      79.3       79.6      0.7        71.9
-TT      clk      22,891     295.1     317.8      348.4     53.4       298.0
-TT      reg_clk  38         58.2      58.6       58.9      0.7        54.3
-FF      clk      22,891     246.0     265.3      291.7     45.7       249.2
-FF      reg_clk  38         48.6      49.0       49.3      0.7        45.6
+SS      clk      22,945     413.1     439.2      485.9     72.8       402.6
+SS      reg_clk  38         78.6      79.1       79.8      1.2        71.8
+TT      clk      22,945     304.8     326.7      363.2     58.5       306.1
+TT      reg_clk  38         58.0      58.5       59.1      1.1        54.3
+FF      clk      22,945     255.2     275.5      307.9     52.7       258.5
+FF      reg_clk  38         48.4      48.9       49.5      1.1        45.6
 ======  =======  =========  ========  =========  ========  =========  ==============
 
 Min, mean and max are the late arrival of the rising edge at the register
@@ -130,8 +131,8 @@ clock pins, with the SDC's derates (aging included at SS) and the SDC's
 BUFx2 driving the clock pin. The reference is lower than the late mean
 because it lies midway to the early arrival. The sign-off command's own
 mean arrival of each clock equals the reference to 0.1 ps at every
-corner. The 13 SRAM clock pins on ``clk`` arrive between 414.9 and
-507.3 ps at SS, which is an estimate because their pin load comes from
+corner. The 13 SRAM clock pins on ``clk`` arrive between 381.3 and
+506.5 ps at SS, which is an estimate because their pin load comes from
 the typical-only view.
 
 The chip's tree must deliver the edge at its own stream registers one
@@ -142,40 +143,41 @@ driver at the pin replaces the SDC's BUFx2, and a weaker one lengthens the
 block's insertion.
 
 The flow's port clock step delays each register on a stream, register
-port or scan port path that is more than 15 ps early at SS. In R13 the
-467 such registers on ``clk`` lie between 8.0 ps before and 15.3 ps after
-the reference at SS, and the 35 on ``reg_clk`` within 0.4 ps. The sign-off
-command's port-skew check takes its own set of port registers, 419 on
-``clk`` and 35 on ``reg_clk`` in mode func. Its worst register on ``clk``
-is ``u_axis_in/edge_word[115]``, 15.3 ps after the reference at SS against
-a limit of 45.5 ps, and the check passes at SS, TT and FF in both modes.
-R11's miss at the first flop of chain 6 (56.6 ps early) is gone, because
-the scan ports now take part in the port clock step.
+port or scan port path that is more than 15 ps early at SS. In R17 the
+468 such registers on ``clk`` lie between 11.6 ps before and 19.6 ps
+after the reference at SS, and the 34 on ``reg_clk`` within 0.6 ps. At
+TT and FF the ``clk`` registers lie between 8.2 ps before and 18.3 ps
+after it, so none is more than 30 ps from the reference at any corner.
+The sign-off command's port-skew check takes its own set of port
+registers, 419 on ``clk`` and 34 on ``reg_clk`` in mode func. Its worst
+register on ``clk`` is ``u_refine/g_lane[1].u_lane/flow[21]``, 19.6 ps
+after the reference at SS against a limit of 45.5 ps, and the check
+passes at SS, TT and FF in both modes.
 
 The Liberty models carry the clock tree paths of each clock, which are
 the earliest and the latest arrival of the rising edge at its registers.
 The models are written without a driving cell at the clock pin and with
-no source latency. The following table gives them (R13).
+no source latency. The following table gives them (R17).
 
 ======  ========================  ========================
 Corner  ``clk`` min, max (ps)     ``reg_clk`` min, max (ps)
 ======  ========================  ========================
-SS      343.2, 450.3              57.7, 60.4
-TT      265.4, 347.8              45.5, 47.6
-FF      222.4, 291.7              38.8, 40.6
+SS      326.3, 449.6              57.7, 60.6
+TT      260.3, 352.2              45.5, 47.9
+FF      223.5, 299.0              38.7, 40.8
 ======  ========================  ========================
 
 The ``reg_clk`` figures lie 19 to 21 ps below the table of insertion at
 SS, 11 to 13 ps at TT and 9 to 10 ps at FF. The ``clk`` minimum lies
-57.9 ps below at SS and the maximum 22.4 ps (TT 29.7 and 0.6 ps, FF 23.6
-and 0.0 ps). In R11 both ends of both clocks lay below the table by
-about what the SDC's BUFx2 adds at the clock pin (45 to 48 ps on ``clk``
-at SS). A driver adds the same to both ends, so it does not explain the
-different figures for the two ends of ``clk`` in R12 and R13, and their
-cause was not traced. The models include the block's insertion in their
-arcs, so
-the chip's timing with them needs none of these figures. The table of
-insertion above is the one to balance the chip's tree with.
+86.8 ps below at SS and the maximum 36.3 ps (TT 44.5 and 11.0 ps, FF
+31.7 and 8.9 ps). In R11 both ends of both clocks lay below the table
+by about what the SDC's BUFx2 adds at the clock pin (45 to 48 ps on
+``clk`` at SS). A driver adds the same to both ends, so it does not
+explain the different figures for the two ends of ``clk`` in R12, R13
+and R17, and their cause was not traced. The models include the
+block's insertion in their arcs, so the chip's timing with them needs
+none of these figures. The table of insertion above is the one to
+balance the chip's tree with.
 
 Port timing
 ===========
@@ -212,38 +214,38 @@ so that the chip's own drivers and tree apply, and the SS model carries
 the aging derate. Their arcs are counted from the edge at the block's
 clock pin and so include the block's insertion. A negative setup means
 that the data may arrive after the edge at the pin. The following table
-gives the worst setup and hold of each input group in the models of R13,
+gives the worst setup and hold of each input group in the models of R17,
 each the larger of rise and fall.
 
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 Group      Ports                                     Clock    Setup   Setup   Setup   Hold    Hold    Hold
                                                               SS      TT      FF      SS      TT      FF
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
-stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -158.7  -135.6  -121.3  281.7   223.9   196.8
+stream     ``s_axis_tdata``, ``s_axis_tvalid``,      clk      -83.8   -100.5  -108.7  229.2   193.3   178.6
            ``s_axis_tlast``, ``s_axis_tuser``,
            ``m_axis_tready``
-request    ``reg_req``                               reg_clk  35.1    19.9    12.6    2.0     6.6     12.1
-register   ``reg_we``, ``reg_addr``,                 clk      60.1    17.0    -6.4    328.5   258.6   223.1
+request    ``reg_req``                               reg_clk  34.2    19.0    11.9    2.8     7.1     12.7
+register   ``reg_we``, ``reg_addr``,                 clk      52.3    1.5     -27.6   336.7   272.6   240.8
            ``reg_wdata[0]`` to ``[15]``
-reset      ``rst_n``                                 clk      -316.1  -252.3  -216.3  none    none    none
-reset      ``reg_rst_n``                             clk      -313.2  -250.5  -214.9  none    none    none
-reset      ``reg_rst_n``                             reg_clk  2.1     -5.2    -7.7    none    none    none
-scan       ``scan_in[0]`` to ``[6]``                 clk      -205.6  -171.2  -152.4  284.6   223.3   188.0
-scan       ``scan_in[7]``                            reg_clk  18.1    7.9     2.6     11.5    14.8    15.4
+reset      ``rst_n``                                 clk      -330.1  -269.8  -236.6  none    none    none
+reset      ``reg_rst_n``                             clk      -331.1  -270.0  -236.4  none    none    none
+reset      ``reg_rst_n``                             reg_clk  -3.0    -8.0    -9.5    none    none    none
+scan       ``scan_in[0]`` to ``[6]``                 clk      -132.3  -124.4  -119.7  261.6   214.0   186.3
+scan       ``scan_in[7]``                            reg_clk  18.6    8.2     2.7     11.0    14.4    15.2
 =========  ========================================  =======  ======  ======  ======  ======  ======  ======
 
 Values are in picoseconds. The following table gives the range of
 clock-to-output delay of each output group at a 5 fF load, again the
-larger of rise and fall (R13).
+larger of rise and fall (R17).
 
 =========  ========================================  =======  ==============  ==============  ==============
 Group      Ports                                     Clock    SS (ps)         TT (ps)         FF (ps)
 =========  ========================================  =======  ==============  ==============  ==============
-stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      529.2 to 756.5  396.6 to 575.3  323.2 to 474.5
+stream     ``m_axis_tdata``, ``m_axis_tvalid``,      clk      557.0 to 757.4  427.4 to 580.3  356.4 to 484.6
            ``m_axis_tlast``, ``s_axis_tready``
-register   ``reg_ack``, ``reg_rdata``                reg_clk  190.2 to 231.6  136.7 to 168.3  106.7 to 132.6
-scan       ``scan_out[0]`` to ``[6]``                clk      563.5 to 714.1  422.3 to 530.7  343.5 to 428.3
-scan       ``scan_out[7]``                           reg_clk  222.5           159.6           124.4
+register   ``reg_ack``, ``reg_rdata``                reg_clk  190.4 to 226.0  137.0 to 165.5  107.1 to 131.1
+scan       ``scan_out[0]`` to ``[6]``                clk      554.8 to 743.2  420.6 to 554.6  346.8 to 448.9
+scan       ``scan_out[7]``                           reg_clk  217.4           156.1           122.5
 =========  ========================================  =======  ==============  ==============  ==============
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` go straight to core registers,
@@ -264,7 +266,7 @@ with its SDC on the netlist and SPEF of the views.
 Power
 =====
 
-The following table gives the power of one copy in R13. Leakage is
+The following table gives the power of one copy in R17. Leakage is
 given for the standard cells and the SRAM macros apart, because the
 macros have only a typical view and their figure is an estimate at every
 corner. The power at the workload comes from the sign-off run, which
@@ -274,52 +276,52 @@ script, which reads each corner in a session of its own.
 =====================================  ================  ================  ================
 Figure                                 SS                TT                FF
 =====================================  ================  ================  ================
-Power at the workload, sign-off        not measured      137.6 mW          not measured
-Power at the workload, Liberty only    not measured      99.6 mW           not measured
-Leakage, standard cells                3.084 mW          0.397 mW          0.235 mW
+Power at the workload, sign-off        not measured      141.2 mW          not measured
+Power at the workload, Liberty only    not measured      103.2 mW          not measured
+Leakage, standard cells                3.293 mW          0.431 mW          0.256 mW
 Leakage, SRAM macros (estimate)        1.676 mW          1.676 mW          1.676 mW
-Leakage, total                         4.760 mW          2.073 mW          1.910 mW
+Leakage, total                         4.969 mW          2.106 mW          1.932 mW
 =====================================  ================  ================  ================
 
 The kit's Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25
 C, and FF at 0.77 V and 0 C, so the standard-cell leakage is highest at
 SS, where the temperature is highest. The leakage rows use the tool's
 default switching activity. With the workload's activity the sign-off run
-gives 0.46 mW of standard-cell leakage at TT, because the leakage of a
-cell depends on the state of its pins. R12 gave 3.06, 0.39 and 0.23 mW
-of standard-cell leakage at SS, TT and FF by the same method.
+gives 0.50 mW of standard-cell leakage at TT, because the leakage of a
+cell depends on the state of its pins. R13 gave 3.084, 0.397 and
+0.235 mW of standard-cell leakage at SS, TT and FF by the same method.
 
 The sign-off figure is the sign-off command's power of the final netlist
 with extracted parasitics, in mode func with ``clk`` at 909 ps, over the
 bench's workload run (22.0 us, 12 tiles). Its switching activity covers
-every one of the 494,219 pins. That run drives the engine at its full
+every one of the 501,831 pins. That run drives the engine at its full
 tile rate, whereas a camera loads it to 48.9% (the block plan, section
 Load). The power of the engine while it waits between tiles is not
 measured. The following table gives the command's split of the sign-off
-figure in R13.
+figure in R17.
 
 ===============  ========
 Group            TT (mW)
 ===============  ========
-clock            21.9
+clock            25.1
 sequential       16.1
-combinational    20.7
+combinational    21.1
 SRAM macros      78.9
-total            137.6
+total            141.2
 ===============  ========
 
-The clock power is 0.4 mW above R12's (21.5 mW) and 5.2 mW above R11's
-(16.7 mW). The 540 buffers of R13's raise step, which delay its early
-register groups, draw 5.74 mW (R12: 509 buffers, 5.42 mW). The
-SRAM figure holds two parts. The macros' own typical-only Liberty gives
-40.9 mW, about 3.1 mW for each, almost all of it internal power at the
-clock pin. The sign-off configuration adds the specification's SRAM power
-on top, 3 mW for each of the twelve 256x128 macros and 2 mW for the 256x64
-macro, 38.0 mW in all. Both parts are estimates. The Liberty-only figure
-in the table above is the command's power without the added part. Because
-the Liberty view already draws about the specification's power, the
-sign-off figure may count the SRAMs twice, so the chip's budget should
-allow for any value between 99.6 mW and 137.6 mW.
+The clock power is 3.2 mW above R13's (21.9 mW). The 652 buffers of
+R17's raise step, which delay its early register groups, draw 6.77 mW
+(R13: 540 buffers, 5.74 mW). The SRAM figure holds two parts. The
+macros' own typical-only Liberty gives 40.9 mW, about 3.1 mW for each,
+almost all of it internal power at the clock pin. The sign-off
+configuration adds the specification's SRAM power on top, 3 mW for each
+of the twelve 256x128 macros and 2 mW for the 256x64 macro, 38.0 mW in
+all. Both parts are estimates. The Liberty-only figure in the table
+above is the command's power without the added part. Because the
+Liberty view already draws about the specification's power, the sign-off
+figure may count the SRAMs twice, so the chip's budget should allow for
+any value between 103.2 mW and 141.2 mW.
 
 Supply
 ======
@@ -346,24 +348,27 @@ x = 3.16 + 10.8 k um for ``VSS`` and x = 6.76 + 10.8 k um for ``VDD``,
 with k from 0 to 26, so each pair is 2.0 um apart and the first ``VSS``
 strap starts 0.2 um inside the core's west edge. The chip feeds them
 through V9 from straps on the pad layer, or with M9 wires in line with
-them. R13's LEF abstract gives these pins as R12's and R11's did.
+them. R17's LEF abstract gives these pins as R13's, R12's and R11's
+did.
 
-The static IR drop of R13 is 1.17% (8.18 mV) on ``VDD`` and 1.48%
-(10.3 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
-rail. The worst ``VDD`` point is at a clock buffer of the tree near the
-south edge (``clkbuf_raise_47486795``, x = 129.5, y = 4.05 um), and the
-worst ``VSS`` point at a buffer of the warp unit near the middle of the
-block (``u_refine/u_warp/place66499``, x = 108.3, y = 138.24 um). R12
-gave 1.19% and 1.52% at 137.3 mW, and R11 0.80% and 0.69% at 132.5 mW.
-The worst ``VSS`` point lies on the ``VSS`` rail at y = 138.24 um, on
-the halo edge of the macros ``u_grad`` and ``u_ref_pixels_1``, which has
-no via stack to M5 over 43 um and carries clock buffers of the tree. The
-grid and the source points are those of R11 (run record of R12's IR
-drop). The drop is an estimate, resting on the following assumptions:
+The static IR drop of R17 is 0.94% (6.61 mV) on ``VDD`` and 1.45%
+(10.2 mV) on ``VSS`` at TT (0.70 V), against the limit of 2% for each
+rail. The worst ``VDD`` point is at a buffer of the clock tree beside
+the west edge of the macro ``u_grad`` (``clkbuf_copy_29``, x = 79.65,
+y = 166.05 um), and the worst ``VSS`` point at a raise buffer below the
+clock gate of ``u_ctrl/gen_front_word[6]`` (x = 185.87, y = 138.24 um).
+R13 gave 1.17% and 1.48% at 137.6 mW. The worst ``VSS`` point lies on
+the ``VSS`` rail at y = 138.24 um, on the halo edge of the macros
+``u_ref_census_0`` and ``u_ref_census_2``. R13's worst ``VSS`` point lay
+on the same rail at the halo edge of ``u_grad`` and ``u_ref_pixels_1``,
+on a stretch with no via stack to M5 over 43 um, and the via stacks
+near R17's point were not read. The grid and the source points are
+those of R11 (run record of R12's IR drop). The drop is an estimate,
+resting on the following assumptions:
 
 * every M9 pin is an ideal source, because the sign-off configuration
   names no source points, so each net is fed over its 27 pin shapes,
-* the current is that of the sign-off power above, 137.6 mW at TT, which
+* the current is that of the sign-off power above, 141.2 mW at TT, which
   includes the SRAM power of both parts,
 * each 256x128 macro draws 3 mW and the 256x64 macro 2 mW beyond its
   Liberty power, as the specification states,
@@ -372,8 +377,8 @@ drop). The drop is an estimate, resting on the following assumptions:
 
 The drop of the chip's own grid up to the M9 pins adds to the block's, so
 the chip's share and the block's must together stay within the chip's
-limit. Against a limit of 2% on the sum, R13 leaves the chip 0.52% on
-``VSS`` and 0.83% on ``VDD``.
+limit. Against a limit of 2% on the sum, R17 leaves the chip 0.55% on
+``VSS`` and 1.06% on ``VDD``.
 
 Resets and test mode
 ====================
@@ -405,8 +410,8 @@ start is as follows.
    and discards every beat and sets STATUS.resync.
 
 A register request raised during a core reset waits without an
-acknowledge until the reset ends and then completes. In R13's sign-off
-runs the bench's reset runs passed on the RTL and on the final netlist,
+acknowledge until the reset ends and then completes. In R17's sign-off
+run the bench's reset runs passed on the RTL and on the final netlist,
 and the four-state run found every control output known during reset and
 for 400 cycles after it.
 
@@ -431,34 +436,34 @@ test is run in the following order.
 
 The bench's ``test_mode`` run lowers ``scan_en`` and ``test_mode`` together
 after 16 cycles with both resets low, so it does not follow steps 4 and 5.
-That run passed on the RTL and on R13's final netlist.
+That run passed on the RTL and on R17's final netlist.
 
 Scan chains
 ===========
 
 The block has full scan, with the clock gates opened by ``scan_en``. Its
-22,929 flops are stitched into eight chains by placement, and chain i
+22,983 flops are stitched into eight chains by placement, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives
-the chains of R13.
+the chains of R17.
 
 =========  ========  ===========  ===========================
 Chain      Clock     Flops        Pattern at ``scan_out``
 =========  ========  ===========  ===========================
-0          clk       3,271        inverted
-1 to 6     clk       3,270 each   true
+0 to 5     clk       3,278 each   true
+6          clk       3,277        inverted
 7          reg_clk   38           true
 =========  ========  ===========  ===========================
 
 A shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
 10 ns (100 MHz), which is mode shift of the SDC. The kit's scan flops have
 QN only, so every flop inverts and a chain of odd length returns its
-pattern inverted. The longest chain loads in 3,271 shifts, or 32.7 us.
+pattern inverted. The longest chain loads in 3,278 shifts, or 32.8 us.
 The flow writes the order of every chain to its report
 ``build/flow/reports/scan_chains.txt``, which the pattern generator needs
-because the order follows placement. In R13 the scan shift simulation
+because the order follows placement. In R17 the scan shift simulation
 moved a 256-bit pattern through all eight chains of the final netlist,
-and mode shift met setup with 356.0 ps of slack at SS and hold with
-8.1 ps at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at
+and mode shift met setup with 346.0 ps of slack at SS and hold with
+5.8 ps at FF. A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at
 1, is not one of the timed modes. The two copies bring 16 chains to the
 chip.
 
@@ -466,14 +471,14 @@ Two copies on the chip
 ======================
 
 Each copy is a rectangle of 296.03 x 228.69 um (die area 67,698.6 um^2),
-with a core of 291.71 x 224.37 um inset by 2.16 um (R13). The block uses
+with a core of 291.71 x 224.37 um inset by 2.16 um (R17). The block uses
 M1 to M7 for signals and M8 and M9 for its supply, which also has straps
 on M5 and M6.
 
-The LEF abstract of R13 blocks M1 to M9 and the threshold-voltage layers
-over x = 0 to 293.87 um and y = 0 to 226.92 um, which is the die less a
-strip of 2.16 um along the east edge and 1.77 um along the north edge
-(R12: 1.19 um, R11: 1.61 um). The chip's router may use those strips.
+The LEF abstract of R17 blocks M1 to M9 and the threshold-voltage layers
+over x = 0 to 293.87 um and y = 0 to 226.93 um, which is the die less a
+strip of 2.16 um along the east edge and 1.76 um along the north edge
+(R13: 1.77 um). The chip's router may use those strips.
 Over the rest of the block the chip can route only on the pad layer, for
 example its supply straps.
 
@@ -518,27 +523,44 @@ The following figures rest on estimates:
 * SRAM layout. The macros have an abstract and no layout, so the GDS holds
   them as empty cells, and the chip's DRC and LVS can't see inside them.
 
-The block is not signed off. The sign-off command on R13's GDS, run on
-bd0b739 with R13's views and pending list, ended ``SIGNOFF OPEN`` with
-28 checks passed (R13, sign-off on bd0b739). Routing is clean, DRC and
-LVS pass, and setup and hold are met in both modes at SS, TT and FF
-(setup +10.7 ps at SS, hold +8.1 ps at FF). Every clock pin is within
-45 ps at TT (worst 38.9 ps), the only corner at which the command checks
-the clock limit. At SS no routed figure exists. R13's tree stage had 118
-clock pins over 45 ps at SS on placement parasitics (worst 76.3 ps). The
-following misses stay open and go with R13's GDS into a chip built from
+The block is not signed off. The first sign-off run of R17 ran the
+command on R17's GDS in the clone of 5b68049, with the views and pending
+list committed before R17, and its verdict is as follows::
+
+    SIGNOFF FAIL ofe (not signed off): 26 passed; failed: electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+That run compared the views committed before R17 with R17's own, so its
+rebuilt item fails on the LEF abstract and on all three Liberty models.
+A second run on c61b18c, which holds R17's views and pending rows,
+read the same database, and its verdict is as follows::
+
+    SIGNOFF OPEN ofe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+
+In the first run routing is clean, DRC and LVS pass, and setup and hold
+are met in both modes at SS, TT and FF (setup +5.5 ps at SS, hold
++5.8 ps at FF). Every clock pin is within 45 ps at SS on the extracted
+wires (worst 44.4 ps at ``clkbuf_repeat98169/A``), and the command
+finds every register clock pin within it at TT (worst 31.9 ps). No port
+register lies more than 30 ps from its clock's mean at any corner. The
+following misses stay open and go with R17's GDS into a chip built from
 it:
 
-* data transition, with 2 pins over 75 ps at SS and none at TT and FF,
-  both in the warp unit (81.1 ps at ``u_refine/u_warp/hold87357/A`` and
-  79.2 ps at ``u_refine/u_warp/wire96563/Y``),
-* clock transition at SS, not measured on the routed block,
-* clock layers, with 2,697 pieces of trunk wire below M5 outside pin
-  access on 1,052 trunk nets (1,192 um of trunk wire on M2 to M4, 442 um
-  of it pin access, against 16,633 um on M5 to M7).
+* Data transition, with 17 pins over 75 ps at SS, 3 at TT and 2 at FF,
+  the same in both modes. Thirteen of them are in the warp unit, two in
+  ``u_grad``, one at the top level and one in ``u_cur_pixels``. The
+  worst at SS are 125.3 ps at ``u_refine/u_warp/wire98129/A``, 107.1 ps
+  at ``u_refine/u_warp/_17223_/A`` and 102.5 ps at
+  ``u_refine/u_warp/hold92835/A``. The same three pins miss at TT
+  (101.3, 88.5 and 79.0 ps) and the first two at FF (90.6 and 80.4 ps).
+  R16 had 5 such pins and R13 2, all at SS, and the pending rows cover
+  SS only, so the misses at TT and FF fail the electrical check.
+* Clock layers, with 2,864 pieces of trunk wire below M5 outside pin
+  access (1,321 um of trunk wire on M2 to M4, 480 um of it pin access,
+  against 17,372 um on M5 to M7). The report lists 1,205 trunk nets, and
+  how many of them carry such pieces was not counted for R17.
 
-The DRC deck of the flow ran on 138 of the die's 690 windows, and 56,073
-markers in 17 rules that stock blocks also break were not judged. The kit
+The DRC deck of the flow ran on 138 of the die's 690 windows, and 55,402
+markers in 16 rules that stock blocks also break were not judged. The kit
 has no LVS deck, so the command traced the GDS's metal and vias to the
 cells' pins and extracted no device. The power at the workload at SS and
 FF and the power of the waiting engine are not measured.
@@ -546,32 +568,34 @@ FF and the power of the waiting engine are not measured.
 Sources of the figures
 ======================
 
-The following table gives the source of each figure of R13.
+The following table gives the source of each figure of R17.
 
 ===========================  ==================================================================
 Figures                      Source
 ===========================  ==================================================================
-pins, blockages, straps      the LEF abstract ``views/ofe.lef``
+pins, blockages, straps      R17's LEF abstract ``views/ofe.lef``
 clock insertion              the layout figures script (``flow/figures.py``) run by
-                             ``tests/signoff.sh`` on R13, one timing session for each corner
+                             ``tests/signoff.sh`` on R17, one timing session for each corner
 port registers               the same script, and the sign-off command's port-skew check
 reference latency            the same script, and the sign-off command's clock arrival figures
-Liberty arcs                 ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``, the
-                             tables read at 5 fF
-power, IR drop               the sign-off command on R13, its power and IR reports and its
+Liberty arcs                 R17's ``views/ofe_SS.lib``, ``ofe_TT.lib`` and ``ofe_FF.lib``,
+                             the tables read at 5 fF
+power, IR drop               the sign-off command on R17, its power and IR reports and its
                              table of the power of each instance
-leakage                      the layout figures script of ``tests/signoff.sh`` on R13, one
+leakage                      the layout figures script of ``tests/signoff.sh`` on R17, one
                              session for each corner
-slack, transition, DRC, LVS  the sign-off command's report on R13
+slack, transition, DRC, LVS  the sign-off command's report on R17
+clock transition at SS       the clock transition script (``flow/clock_slew.py``) of
+                             ``tests/signoff.sh`` on R17
 scan chains                  the flow's ``scan_chains.txt`` and the scan shift simulation of
-                             ``tests/signoff.sh`` on R13
+                             ``tests/signoff.sh`` on R17
 clock layers                 the clock-layer report (``flow/clock_report.py``) of
-                             ``tests/signoff.sh`` on R13
+                             ``tests/signoff.sh`` on R17
 ===========================  ==================================================================
 
-Both sign-off runs of R13 ran the command and the project's own checks
-on the same routed database, and their figures agree. Each session of
-the layout figures script reads only the graded
+The figures of R17 come from its first sign-off run, in which the
+command and the project's own checks read the same routed database.
+Each session of the layout figures script reads only the graded
 Liberty of its corner, as ``flow/config.mk`` lists it, then the routed
 database, the flow's SPEF and the func SDC with ``SIGNOFF_ROLE`` set to
 the corner. One corner is loaded at a time, because with several corners

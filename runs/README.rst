@@ -143,6 +143,16 @@ R16   ea403bd  ECO repair           0.0       0          0.0    n/a       n/a   
 R16   ea403bd  ECO route 5          +4.5      0          -4.1   n/a       0         977,020 um wire      ``r16_route.rst``
 R16   7addf89  sign-off, extracted  +1.3      0          +4.8   n/a       0 rules   45.4% of free core   ``r16_route.rst``
 R16   cdda6c0  sign-off, extracted  +1.3      0          +4.8   n/a       0 rules   SIGNOFF OPEN         ``r16_route.rst``
+R17t  3e0cfa3  clock tree trial     0.0       0.0        0.0    n/a       n/a       9,511 hold buffers   ``r17_route.rst``
+R17t  5b68049  ECO trial on R16     +4.5      0          0.0    n/a       n/a       151 cells changed    ``r17_route.rst``
+R17   3e0cfa3  clock tree           0.0       0.0        0.0    n/a       n/a       9,511 hold buffers   ``r17_route.rst``
+R17   5b68049  global route         0.0       0.0        0.0    0         n/a       1,231,333 um wire    ``r17_route.rst``
+R17   5b68049  detailed route 6     n/a       n/a        n/a    n/a       0         982,297 um wire      ``r17_route.rst``
+R17   5b68049  ECO extracted        +5.5      0          +2.1   n/a       n/a       59 slew pins         ``r17_route.rst``
+R17   5b68049  ECO repair           +5.5      0          +2.1   n/a       n/a       68 cells changed     ``r17_route.rst``
+R17   5b68049  ECO route 3          +5.5      0          -2.8   n/a       0         982,536 um wire      ``r17_route.rst``
+R17   5b68049  sign-off, extracted  +5.5      0          +5.8   n/a       0 rules   45.9% of free core   ``r17_route.rst``
+R17   c61b18c  sign-off, extracted  +5.5      0          +5.8   n/a       0 rules   SIGNOFF OPEN         ``r17_route.rst``
 ====  =======  ===================  ========  =========  =====  ========  ========  ===================  ===========================
 
 Timing up to detailed placement uses ideal clocks. From the clock tree on,
@@ -280,6 +290,7 @@ C27    821db1c  .ci/run on a clean clone         9 passed, 0 failed, 40.2 minute
 C28    f5f18fd  .ci/run on a clean clone         9 passed, 0 failed, 39.4 minutes beside R15           ``r15_route.rst``
 C29    e855dd9  .ci/run on a clean clone         9 passed, 0 failed, 37.9 minutes beside an ECO trial  ``r15_route.rst``
 C30    ea403bd  .ci/run on a clean clone         9 passed, 0 failed, 25.6 minutes beside R16's ECO     ``r16_route.rst``
+C31    5b68049  .ci/run on a clean clone         9 passed, 0 failed, 19.5 minutes beside R17's route   ``r17_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``
