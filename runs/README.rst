@@ -291,6 +291,7 @@ C28    f5f18fd  .ci/run on a clean clone         9 passed, 0 failed, 39.4 minute
 C29    e855dd9  .ci/run on a clean clone         9 passed, 0 failed, 37.9 minutes beside an ECO trial  ``r15_route.rst``
 C30    ea403bd  .ci/run on a clean clone         9 passed, 0 failed, 25.6 minutes beside R16's ECO     ``r16_route.rst``
 C31    5b68049  .ci/run on a clean clone         9 passed, 0 failed, 19.5 minutes beside R17's route   ``r17_route.rst``
+C32    2afad96  .ci/run on a clean clone         9 passed, 0 failed, 22.7 minutes                      ``r17_route.rst``
 F5     8828e95  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``f5_function.rst``
                 mutants                          branches 99.5%, bench_tile_cycles 1766.5
 F6     446c12b  lock, design, bench, coverage,   pass, 28 of 30 and 17 of 20 mutants, lines 99.6%,     ``r14_route.rst``

@@ -248,7 +248,8 @@ Its figures equal the first run's, and the project's own checks gave
 the same verdicts (clock layers fail, the rest pass).
 
 CI run C31 on 5b68049 passed every step (9 passed, 19.5 min), beside
-R17's global route.
+R17's global route, and C32 on 2afad96, which adds this record and the
+documents, passed in 22.7 min.
 
 Not done
 ========

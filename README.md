@@ -147,7 +147,7 @@ grade and its check, the flow through global placement (with the scan
 chains stitched), `signoff run --early` on the placed database and the
 floorplan and scan check. `.ci/run` installs the Debian packages it uses
 and calls it. CI runs C18 to C25 took 15.0 to 22.7 minutes, and C26
-to C30, beside a layout run, 25.6 to 40.2 minutes. C31, on 5b68049, took 19.5 minutes.
+to C30, beside a layout run, 25.6 to 40.2 minutes. C31 and C32, on 5b68049 and 2afad96, took 19.5 and 22.7 minutes.
 
 Each of the project's own checks is registered in `signoff/ofe.toml` as
 a fault with a planted bad input (`tests/faults`), which the sign-off
