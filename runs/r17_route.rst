@@ -126,8 +126,9 @@ repairs added 352 slew buffers and 1,375 hold buffers and ended with
 setup and hold met, in 36 min.
 
 The detailed route ran to its own end in 1 h 31 min, at a peak of
-43.0 GB in units of 1,024 MB (the router's own line reads 44,021 MB),
-with the swap file unused::
+43.0 GB in units of 1,024 MB (the router's own line reads 44,021 MB).
+The machine's 24 GB swap file was on, and ``free`` read about 1 GB of
+it in use once, during the second pass::
 
     [INFO DRT-0199]   Number of violations = 34857.
     [INFO DRT-0199]   Number of violations = 3742.
